@@ -146,8 +146,9 @@ Output stream
 The output stream follows AXI4-Stream. Once ``m_out_tvalid`` is high,
 ``m_out_tdata`` and ``m_out_tlast`` hold until the cycle in which
 ``m_out_tready`` is high. Beats leave in row order, one for each row of
-every frame, and ``m_out_tlast`` marks the last row of each strip. The
-receiver may hold ``m_out_tready`` low for any time, and the block then
+every frame, and ``m_out_tlast`` marks the last row of each strip. From R0
+on (see Reset), ``m_out_tlast`` is 0 in every cycle in which ``m_out_tvalid``
+is 0, so it is never unknown after reset. The receiver may hold ``m_out_tready`` low for any time, and the block then
 stops taking input rows once its output FIFO and its pipeline are full.
 
 With all inputs valid and ``m_out_tready`` high, the first output beat of a

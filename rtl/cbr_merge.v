@@ -100,7 +100,9 @@ module cbr_merge (
     always @(posedge head_clk) begin
         if (body_empty) begin
             m_out_tdata <= incoming[511:0];
-            m_out_tlast <= incoming[512];
+            // Load tlast only with a beat, because the tiles' end-of-strip
+            // flags are unknown for the first cycles after reset
+            m_out_tlast <= incoming[512] & beat;
         end else begin
             m_out_tdata <= body_head[511:0];
             m_out_tlast <= body_head[512];
