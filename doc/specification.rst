@@ -305,7 +305,7 @@ Tile ports
    * - ``scan_out``
      - out
      - 1
-     - scan chain output, 0 in the RTL until scan insertion
+     - scan chain output, from the last flip-flop of the tile's chain (0 in the RTL, which has no chain)
    * - ``cfg_left_edge``
      - in
      - 1

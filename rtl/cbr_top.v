@@ -77,8 +77,12 @@ module cbr_top (
     wire beat;
     wire [2:0] output_used;
 
-    // Scan chains are stitched in the flow
-    assign scan_out = 16'd0;
+    // Scan outputs
+    // Each tile's chain output reaches its port only while scan_en is 1, so
+    // the ports stay 0 in functional mode. The top's own flops and a lockup
+    // latch are stitched in ahead of each tile's scan_in in the layout.
+    wire [15:0] tile_scan_out;
+    assign scan_out = tile_scan_out & {16{scan_en}};
 
     // Reset
     cbr_reset_pipe u_reset (
@@ -240,7 +244,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[0]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[0]),
         .cfg_left_edge  (1'b1),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -264,7 +268,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[1]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[1]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -288,7 +292,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[2]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[2]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -312,7 +316,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[3]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[3]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -336,7 +340,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[4]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[4]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -360,7 +364,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[5]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[5]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -384,7 +388,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[6]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[6]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -408,7 +412,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[7]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[7]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -432,7 +436,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[8]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[8]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -456,7 +460,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[9]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[9]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -480,7 +484,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[10]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[10]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -504,7 +508,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[11]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[11]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -528,7 +532,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[12]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[12]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -552,7 +556,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[13]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[13]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b1),
@@ -576,7 +580,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[14]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[14]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b0),
         .cfg_col_odd    (1'b0),
@@ -600,7 +604,7 @@ module cbr_top (
         .rst_n          (rst_n_core),
         .scan_en        (scan_en),
         .scan_in        (scan_in[15]),
-        .scan_out       (),
+        .scan_out       (tile_scan_out[15]),
         .cfg_left_edge  (1'b0),
         .cfg_right_edge (1'b1),
         .cfg_col_odd    (1'b1),
