@@ -7,8 +7,9 @@ include $(ROOT)/flow/tile.mk
 include $(ROOT)/flow/top.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help model cases bench tile-test top-smoke frame-time tests \
-        lock function early tile-early ci images signoff
+.PHONY: help model cases bench tile-test top-smoke frame-time tests reset-x \
+        reset-x-broken scan-sim scan-sim-broken flat-clock tile-clock flat-clock-broken coverage lock function early \
+        tile-early ci images signoff
 
 help:
 	@echo "model       reference model checks and the rotation schedule"
@@ -17,6 +18,10 @@ help:
 	@echo "tile-test   tile unit tests at RF_DEPTH 24, 32 and 48"
 	@echo "top-smoke   small top-level smoke test"
 	@echo "frame-time  a full 3840x2160 frame on the RTL"
+	@echo "reset-x     four-state reset simulation of the RTL top"
+	@echo "scan-sim    scan shift through every chain of both final netlists"
+	@echo "flat-clock  clock insertion and skew across both final levels"
+	@echo "coverage    sign-off line and branch coverage of the bench"
 	@echo "function    sign-off lock, design, bench and mutants of cbr_top"
 	@echo "tile-place  tile synthesis, floorplan and placement"
 	@echo "top-place   top synthesis, floorplan and placement"
@@ -45,7 +50,25 @@ top-smoke:
 frame-time:
 	bash tests/frame_time/run.sh
 
-tests: model bench tile-test top-smoke
+reset-x:
+	bash tests/reset_x/run.sh
+
+# The same run on a copy of the RTL with one reset removed, which must fail
+reset-x-broken:
+	bash tests/reset_x/run.sh --mutant
+
+# Scan shift on the final netlists of both levels
+scan-sim:
+	python3 tests/scan/run_scan.py
+
+# The same check on netlist copies with a broken link, a stuck scan enable
+# and a stuck output gate, each of which must fail
+scan-sim-broken:
+	python3 tests/scan/run_scan.py --break swap
+	python3 tests/scan/run_scan.py --break enable
+	python3 tests/scan/run_scan.py --break gate
+
+tests: model bench tile-test top-smoke reset-x
 
 # Sign-off function checks
 lock:
@@ -54,6 +77,23 @@ lock:
 function:
 	signoff run signoff/cbr_top.toml -j 4 --only lock,design,bench,mutants \
 		--out build/signoff_function
+
+# Flat clock timing of the final netlists and parasitics of both levels,
+# and of the tile alone
+flat-clock:
+	bash flow/common/flat_clock.sh
+
+tile-clock:
+	bash flow/common/flat_clock.sh --tile
+
+# The tile check with limits that the tile meets, on a copy whose clock root
+# buffer is a BUFx2, which must miss them
+flat-clock-broken:
+	bash flow/common/flat_clock.sh --tile --max-insertion 300 --max-skew 80 \
+		--swap-cell clkbuf_0_clk=BUFx2_ASAP7_75t_R --expect-fail --out build/flat_clock/broken
+
+coverage:
+	signoff run signoff/cbr_top.toml -j 4 --only coverage --out build/signoff_coverage
 
 # Early constraint checks on the placed tile and the synthesized top
 tile-early: tile-place
@@ -65,7 +105,7 @@ early: tile-early top-early
 
 # Continuous integration: function checks, the tile through placement, the
 # top through its floorplan, and the early checks of both levels
-ci: lock model tile-test function tile-place tile-check tile-early tile-abstract
+ci: lock model tile-test reset-x reset-x-broken function coverage tile-place tile-check tile-early tile-abstract
 	$(MAKE) top-floorplan
 	$(MAKE) top-check-floorplan CHECK_ODB=$(ROOT)/build/top/results/asap7/cbr_top/base/2_floorplan.odb
 	$(MAKE) top-early-synth
@@ -81,6 +121,9 @@ images:
 # Both levels to GDS, then the sign-off runs, tile first
 signoff: tile-final
 	$(MAKE) tile-abstract TILE_VIEW_STAGE=6_final
+	$(MAKE) top-place
+	$(MAKE) top-cts
+	$(MAKE) top-route
 	$(MAKE) top-final
 	signoff run signoff/cbr_tile.toml -j 8 --out build/signoff/cbr_tile
 	signoff run signoff/cbr_top.toml -j 8 --out build/signoff/cbr_top

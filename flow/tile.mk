@@ -9,27 +9,46 @@ TILE_VARIANT ?= base
 TILE_MAKE = cd $(TILE_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),FLOW_VARIANT=$(TILE_VARIANT) $(1))
 TILE_RUN = $(call TILE_MAKE,run RUN_SCRIPT=$(TILE_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) $(3))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-clean
+.PHONY: tile-guard tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-clean
 
-tile-synth:
+# Redo a stage when the content of its inputs changes
+# The guard removes the first changed stage and every later one, and dates
+# the results of unchanged stages in order, so that the flow's date rules
+# agree with the content.
+TILE_GUARD = cd $(TILE_ROOT) && python3 flow/common/stage_guard.py --level tile \
+	--config $(TILE_CONFIG) --work $(TILE_WORK) --variant $(TILE_VARIANT) --flow-home $(FLOW_HOME)
+
+tile-guard:
+	$(TILE_GUARD)
+
+tile-synth: tile-guard
 	$(call TILE_MAKE,synth)
+	$(TILE_GUARD) --record
 
 tile-floorplan: tile-synth
 	$(call TILE_MAKE,floorplan)
+	$(TILE_GUARD) --record
 
 tile-place: tile-floorplan
 	$(call TILE_MAKE,place)
+	$(TILE_GUARD) --record
 	$(call TILE_RUN,report_timing,3_place,REPORT_STAGE=3_place)
 	$(call TILE_RUN,vt_util,3_place,DESIGN_STAGE=3_place)
 
 tile-cts: tile-place
 	$(call TILE_MAKE,cts)
+	$(TILE_GUARD) --record
+	$(call TILE_RUN,clock_latency,4_cts,REPORT_STAGE=4_cts)
 
 tile-route: tile-cts
 	$(call TILE_MAKE,route)
+	$(TILE_GUARD) --record
 
 tile-final: tile-route
 	$(call TILE_MAKE,finish)
+	$(TILE_GUARD) --record
+	$(call TILE_RUN,vt_util,6_final,DESIGN_STAGE=6_final)
+	$(call TILE_RUN,clock_latency,6_final,REPORT_STAGE=6_final)
 
 # Hold the placed tile to its floorplan targets
 tile-check:

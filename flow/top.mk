@@ -7,8 +7,10 @@ TOP_CONFIG := $(TOP_ROOT)/flow/top/config.mk
 TOP_BUILD  := $(TOP_ROOT)/build/top
 TOP_STAGE  := $(TOP_BUILD)/results/asap7/cbr_top/base
 
-# Run the top on 4 threads, and pass another tile abstract when asked
-TOP_ARGS := NUM_CORES=4 $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
+# Run the top on TOP_CORES threads (4 unless given), and pass another tile
+# abstract when asked
+TOP_CORES ?= 4
+TOP_ARGS := NUM_CORES=$(TOP_CORES) $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS)))
 TOP_RUN = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) $(3))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check-floorplan
@@ -24,14 +26,18 @@ top-place: top-floorplan
 	$(call TOP_RUN,report_timing,3_place,REPORT_STAGE=3_place)
 	$(call TOP_RUN,vt_util,3_place,DESIGN_STAGE=3_place)
 
-top-cts: top-place
-	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) cts)
+# Later stages start from the stage before them as it stands. The flow's
+# own targets would run synthesis again whenever a tile view is newer than
+# the netlist, and the tile views change with every tile run.
+top-cts:
+	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) do-cts)
+	$(call TOP_RUN,clock_latency,4_cts,REPORT_STAGE=4_cts)
 
-top-route: top-cts
-	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) route)
+top-route:
+	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) do-route)
 
-top-final: top-route
-	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) finish)
+top-final:
+	$(call orfs,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_ARGS) do-finish do-gds)
 
 top-check-floorplan:
 	openroad -exit -no_init -threads 4 $(TOP_ROOT)/flow/top/check_floorplan.tcl

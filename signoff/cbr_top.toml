@@ -37,9 +37,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis, and the chains are stitched in the layout"
 
+# SRAM power
+# The SRAM model has no power view, so each macro is counted at 3 mW. Each
+# tile draws the power of its own sign-off run.
+[power]
+macro_mw.fakeram7_64x256 = 3.0
+
 # Bump feed points
 # Written by flow/top/bumps.tcl from the floorplan database: run make top-bumps after a grid change.
-[power]
 sources.VDD = [
   ["M9", 11.320, 26.620],
   ["M9", 11.320, 32.620],

@@ -48,7 +48,14 @@ export FLOORPLAN_INPUT_EDGE = north
 export FLOORPLAN_OUTPUT_EDGE = south
 export FLOORPLAN_CENTERED_PINS = clk
 
+# Scan chains
+# Stitched once global placement has put every flop somewhere, in bands of
+# 5 um, about twelve flop rows.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_BAND_UM = 5
+
 # Clock tree
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 # Timing repair waits for the hook, which reads the SDC again once the tree
 # is built, so that input hold counts from the mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -60,3 +67,4 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/groute.tcl
+

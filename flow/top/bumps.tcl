@@ -86,7 +86,7 @@ if {$start < 0} {
 set head [string range $text 0 [expr {$start - 1}]]
 set body [list $marker \
   "# Written by flow/top/bumps.tcl from the floorplan database: run make top-bumps after a grid change." \
-  {[power]} {*}$lines]
+  {*}$lines]
 set channel [open $toml_file w]
 puts -nonewline $channel "$head[join $body \n]\n"
 close $channel

@@ -18,9 +18,17 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# Scan shift is off in this mode, which also releases the test enable of
-# every clock gate.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable
+# The flow leaves scan_en free, so that shift paths get hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Hold scan_en low, because the functional mode never shifts
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Drop the functional-period checks from scan_en in the flow, because
+    # scan_en is 0 throughout functional mode and only changes between shift
+    # and capture. The shift mode times it at its own period in sign-off.
+    set_false_path -from [get_ports scan_en]
+}
 
 # Port drivers and loads
 set data_inputs [all_inputs -no_clocks]

@@ -12,10 +12,11 @@ SRAM_LIB      = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Macro views
 # The tile views come from the tile's own run. Point TILE_VIEWS elsewhere to
 # try the floorplan with another abstract.
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/results/asap7/cbr_tile/base
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/tile/results/asap7/cbr_tile/base
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/cbr_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/cbr_tile_slow.lib
+export ADDITIONAL_GDS  = $(TILE_VIEWS)/6_final.gds
 
 # The SRAM has a single typical view, so it is read at both corners and
 # derated in the SDC.
@@ -45,6 +46,24 @@ export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan chains
+# Stitched once global placement has put every flop somewhere, in bands of
+# 10 um, with one lockup latch ahead of each tile.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_BAND_UM = 10
+
+# Clock tree
+# Timing repair waits for the hook, which hangs the SRAMs on the register
+# tree and reads the SDC again once the tree is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
+export TOP_SDC                = $(TOP_FLOW_DIR)/cbr_top_func.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

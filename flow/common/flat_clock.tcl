@@ -1,0 +1,772 @@
+# Clock arrival across both levels
+
+set period 888.889
+set started [clock milliseconds]
+set out_dir $::env(FLAT_CLOCK_OUT)
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set mode [env_or FLAT_CLOCK_MODE flat]
+set step [env_or FLAT_CLOCK_STEP measure]
+set corner [env_or FLAT_CLOCK_CORNER slow]
+
+# Print progress with the corner and the time since the start
+proc say {message} {
+    global started step corner
+    set label [expr {$step eq "summary" ? "summary" : $corner}]
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    puts [format "flat_clock: %-7s %6.1f s  %s" $label $seconds $message]
+    flush stdout
+}
+
+# Stop the session as unable to run
+proc give_up {message} {
+    say "ERROR, $message"
+    exit 2
+}
+
+proc ps {value} {
+    return [format %.1f $value]
+}
+
+# Set the limits
+# Flat mode judges the whole tree against the specification's insertion
+# and skew limits and the SRAM clock lead. Tile mode judges the tile's own
+# budget of insertion and flip-flop skew.
+if {$mode eq "flat"} {
+    set max_insertion [env_or FLAT_CLOCK_MAX_INSERTION 595]
+    set max_skew [env_or FLAT_CLOCK_MAX_SKEW 100]
+    set min_lead [env_or FLAT_CLOCK_MIN_LEAD 30]
+    set max_lead [env_or FLAT_CLOCK_MAX_LEAD 50]
+    set limit_names {max_insertion max_skew min_lead max_lead}
+} elseif {$mode eq "tile"} {
+    set max_insertion [env_or FLAT_CLOCK_MAX_INSERTION 190]
+    set max_skew [env_or FLAT_CLOCK_MAX_SKEW 20]
+    set limit_names {max_insertion max_skew}
+} else {
+    give_up "unknown mode $mode (flat or tile)"
+}
+foreach name $limit_names {
+    if {![string is double -strict [set $name]]} {
+        give_up "limit $name is not a number ([set $name])"
+    }
+}
+set overridden 0
+foreach name {FLAT_CLOCK_MAX_INSERTION FLAT_CLOCK_MAX_SKEW FLAT_CLOCK_MIN_LEAD FLAT_CLOCK_MAX_LEAD} {
+    if {[env_or $name ""] ne ""} {
+        set overridden 1
+    }
+}
+
+# Budgets shown beside the figures, not judged
+set budget_tile_pin 360
+set budget_tile_insertion 190
+set budget_tile_skew 20
+set budget_flop_window 50
+set budget_corner_change 30
+
+################################################################
+# Summary over both corners
+################################################################
+
+if {$step eq "summary"} {
+    set failed 0
+    set broken 0
+    set figures {}
+    foreach corner_name {slow fast} {
+        set file $out_dir/${corner_name}.figures
+        if {![file exists $file]} {
+            say "ERROR, no figures from the $corner_name corner ($file)"
+            set broken 1
+            continue
+        }
+        set channel [open $file]
+        dict set figures $corner_name [read $channel]
+        close $channel
+    }
+
+    set summary [open $out_dir/summary.txt w]
+    puts $summary "Clock arrival summary, $mode mode"
+    puts $summary ""
+    if {!$broken} {
+        set first [dict get $figures slow]
+        puts $summary "Netlists: [dict get $first netlists]"
+        puts $summary "Parasitics: [dict get $first parasitics]"
+        puts $summary "Limits: [dict get $first limits]"
+        puts $summary ""
+        puts $summary [format "%-22s %10s %10s %10s %10s %10s  %s" \
+                           run "insertion" "skew" "lead min" "lead max" "registers" result]
+        foreach corner_name {slow fast} {
+            foreach run [dict get $figures $corner_name runs] {
+                dict with run {
+                    set lead_low [expr {$lead_min eq "" ? "-" : [ps $lead_min]}]
+                    set lead_high [expr {$lead_max eq "" ? "-" : [ps $lead_max]}]
+                    puts $summary [format "%-22s %10s %10s %10s %10s %10d  %s" \
+                                       "$corner_name, $derate" [ps $insertion] [ps $skew] \
+                                       $lead_low $lead_high $registers $result]
+                    if {$result ne "pass"} {
+                        set failed 1
+                    }
+                }
+            }
+        }
+
+        # Compare the corners clock pin by clock pin
+        # The change of a register's arrival from SS to FF differs between
+        # registers, because cells speed up and wires do not. The spread of
+        # that change is what the corner takes out of the skew window.
+        set arrivals {}
+        foreach corner_name {slow fast} {
+            set channel [open $out_dir/${corner_name}.arrivals]
+            while {[gets $channel text] >= 0} {
+                if {[llength $text] != 2} {
+                    close $channel
+                    say "ERROR, unreadable arrival line '$text' from the $corner_name corner"
+                    exit 2
+                }
+                dict set arrivals [lindex $text 0] $corner_name [lindex $text 1]
+            }
+            close $channel
+        }
+        set low ""
+        set high ""
+        dict for {name pair} $arrivals {
+            if {[dict size $pair] != 2} {
+                say "ERROR, $name is timed at one corner only"
+                exit 2
+            }
+            set change [expr {[dict get $pair slow] - [dict get $pair fast]}]
+            if {$low eq "" || $change < $low} {
+                set low $change
+                set low_name $name
+            }
+            if {$high eq "" || $change > $high} {
+                set high $change
+                set high_name $name
+            }
+        }
+        puts $summary ""
+        puts $summary "Change from SS to FF over [dict size $arrivals] clock pins, without derate:"
+        puts $summary "  [ps [expr {$high - $low}]] ps (budget $budget_corner_change ps, not judged),\
+                       from [ps $low] ps at $low_name to [ps $high] ps at $high_name"
+        puts $summary ""
+        puts $summary "Run time: slow [dict get [dict get $figures slow] seconds] s,\
+                       fast [dict get [dict get $figures fast] seconds] s"
+        if {[dict get $first development]} {
+            puts $summary ""
+            puts $summary "Development run: [dict get $first parasitics]. These figures do not count."
+        }
+    }
+    puts $summary ""
+    if {$broken} {
+        puts $summary "Result: ERROR, a corner did not finish"
+    } elseif {$failed} {
+        puts $summary "Result: FAIL"
+    } else {
+        puts $summary "Result: PASS"
+    }
+    close $summary
+    puts [exec cat $out_dir/summary.txt]
+    if {$broken} {
+        exit 2
+    }
+    exit $failed
+}
+
+################################################################
+# One corner: load the design
+################################################################
+
+if {$corner ni {slow fast}} {
+    give_up "unknown corner $corner (slow or fast)"
+}
+set corner_code [dict get {slow SS fast FF} $corner]
+set development [env_or FLAT_CLOCK_DEV 0]
+file mkdir $out_dir
+file delete -force $out_dir/${corner}.figures
+
+# Check the input files
+set tile_netlist $::env(TILE_NETLIST)
+set tile_spef $::env(TILE_SPEF)
+set inputs [list $tile_netlist $tile_spef]
+if {$mode eq "flat"} {
+    set top_netlist $::env(TOP_NETLIST)
+    set top_spef $::env(TOP_SPEF)
+    lappend inputs $top_netlist
+    if {![file exists $top_spef]} {
+        if {!$development} {
+            give_up "no top SPEF $top_spef (a development run without it needs --dev)"
+        }
+        say "no top SPEF, so the top's nets go without parasitics (development run)"
+        set top_spef ""
+    }
+}
+foreach file $inputs {
+    if {![file exists $file]} {
+        give_up "missing input $file"
+    }
+}
+
+# Read the corner's libraries
+# Every ASAP7 Liberty file warns about timing groups on output pins
+# (1212), which say nothing about this design.
+suppress_msg 1212
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_files {}
+foreach vt {LVT SLVT RVT} {
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+        set matches [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_${version}.lib*]
+        if {[llength $matches] != 1} {
+            give_up "expected one $group $vt $corner_code library, found [llength $matches]"
+        }
+        lappend lib_files [lindex $matches 0]
+    }
+}
+if {$mode eq "flat"} {
+    # The SRAM has one typical view, read at both corners
+    lappend lib_files $lib_dir/fakeram7_64x256.lib
+}
+say "reading [llength $lib_files] libraries at $corner_code"
+foreach file $lib_files {
+    if {![file exists $file] || [catch {read_liberty $file} message]} {
+        give_up "cannot read $file"
+    }
+}
+
+# Link the netlists
+# The tile's own netlist stands in for its timing view, so black boxes
+# would hide the tile's clock tree and must stop the run.
+set netlist_files [expr {$mode eq "flat" ? [list $top_netlist $tile_netlist] : [list $tile_netlist]}]
+foreach file $netlist_files {
+    say "reading $file"
+    if {[catch {read_verilog $file}]} {
+        give_up "cannot read $file"
+    }
+}
+set top_name [expr {$mode eq "flat" ? "cbr_top" : "cbr_tile"}]
+if {[catch {link_design -no_black_boxes $top_name} linked] || !$linked} {
+    give_up "cannot link $top_name without black boxes"
+}
+set cell_count [llength [get_cells -hierarchical *]]
+say "linked $top_name, $cell_count instances"
+
+# Find the tile instances
+if {$mode eq "flat"} {
+    set tiles {}
+    foreach cell [get_cells u_tile_*] {
+        set name [get_full_name $cell]
+        if {[regexp {^u_tile_\d+$} $name] && [get_property $cell ref_name] eq "cbr_tile"} {
+            lappend tiles $name
+        }
+    }
+    set tiles [lsort -dictionary $tiles]
+    if {[llength $tiles] != 16} {
+        give_up "expected 16 cbr_tile instances, found [llength $tiles]"
+    }
+} else {
+    set tiles {""}
+}
+
+# Read the parasitics, the top first
+# A tile's nets that leave through its ports join the top's networks
+# through the tile pins, so the top's networks must exist before the
+# tiles are read.
+set spef_messages ""
+if {$mode eq "flat" && $top_spef ne ""} {
+    say "reading $top_spef"
+    sta::redirect_string_begin
+    set spef_failed [catch {read_spef $top_spef}]
+    append spef_messages [sta::redirect_string_end]
+    if {$spef_failed} {
+        give_up "cannot read $top_spef"
+    }
+}
+foreach tile $tiles {
+    if {$tile eq ""} {
+        say "reading $tile_spef"
+        sta::redirect_string_begin
+        set spef_failed [catch {read_spef $tile_spef}]
+    } else {
+        say "reading $tile_spef for $tile"
+        sta::redirect_string_begin
+        set spef_failed [catch {read_spef -path $tile $tile_spef}]
+    }
+    append spef_messages [sta::redirect_string_end]
+    if {$spef_failed} {
+        give_up "cannot read $tile_spef"
+    }
+}
+set spef_warnings [regexp -all -line {^Warning} $spef_messages]
+if {$spef_warnings > 0} {
+    foreach text [lrange [regexp -all -inline -line {^Warning.*$} $spef_messages] 0 19] {
+        say "  $text"
+    }
+    give_up "$spef_warnings warnings while reading the parasitics (first 20 above)"
+}
+
+# Check the annotation
+# Drivers with no load (unused inputs, the tree's dummy loads) have no
+# wire to annotate and are not counted. Every other driver must be fully
+# annotated. The report lists each partially annotated driver followed by
+# its unannotated loads, indented one more space.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set channel [open $out_dir/${corner}_annotation.txt w]
+puts -nonewline $channel $annotation
+close $channel
+set section ""
+set unannotated {}
+set partial {}
+set listed 0
+foreach text [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $text -> count]} {
+        set section unannotated
+        incr listed $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $text -> count]} {
+        set section partial
+        incr listed $count
+    } elseif {[regexp {^ (\S+)$} $text -> name] && $section ne ""} {
+        lappend $section $name
+    } elseif {[regexp {^  (\S+)$} $text] && $section eq "partial"} {
+        continue
+    } elseif {$text ne ""} {
+        give_up "unexpected annotation report line '$text'"
+    }
+}
+if {$section eq "" || $listed != [llength $unannotated] + [llength $partial]} {
+    give_up "cannot read the annotation report"
+}
+set loaded_unannotated {}
+foreach name $unannotated {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    if {$driver eq "" || [llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} {
+        lappend loaded_unannotated $name
+    }
+}
+set missing [expr {[llength $loaded_unannotated] + [llength $partial]}]
+set unloaded [expr {[llength $unannotated] - [llength $loaded_unannotated]}]
+say "parasitics: $missing loaded drivers not fully annotated, $unloaded drivers without load skipped"
+if {$mode eq "flat"} {
+    set parasitics [expr {$top_spef eq "" ? "tile SPEF at 16 instances, no top SPEF" : "top SPEF, tile SPEF at 16 instances"}]
+} else {
+    set parasitics "tile SPEF"
+}
+append parasitics ", $missing loaded drivers not fully annotated"
+if {$missing > 0} {
+    foreach name [lrange [concat $loaded_unannotated $partial] 0 19] {
+        say "  not annotated: $name"
+    }
+    if {!$development} {
+        give_up "$missing loaded drivers without full parasitics (first 20 above)"
+    }
+    say "continuing as a development run"
+}
+
+# Define the clock
+create_clock -name clk -period $period [get_ports clk]
+set_propagated_clock [all_clocks]
+
+################################################################
+# Clock pins
+################################################################
+
+# Collect flip-flop, latch and SRAM clock pins
+# all_registers counts the SRAMs among the registers, because they have
+# clocked arcs, so they are taken out and kept apart.
+set clock_pins {}
+set srams {}
+set sram_pins {}
+foreach cell [get_cells -hierarchical -filter "is_memory == 1"] {
+    set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $pin] != 1} {
+        give_up "no single clock pin on SRAM [get_full_name $cell]"
+    }
+    lappend clock_pins $pin sram
+    lappend srams $cell $pin
+    lappend sram_pins [get_full_name $pin]
+}
+set expected_srams [expr {$mode eq "flat" ? 12 : 0}]
+if {[llength $srams] != 2 * $expected_srams} {
+    give_up "expected $expected_srams SRAMs, found [expr {[llength $srams] / 2}]"
+}
+foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact $sram_pins [get_full_name $pin]] < 0} {
+        lappend clock_pins $pin register
+    }
+}
+
+# Group the clock pins by tile instance
+set group_names [concat top sram $tiles]
+foreach group $group_names {
+    set members($group) {}
+}
+set instance_clock [dict create]
+foreach {pin kind} $clock_pins {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    dict set instance_clock $instance $name
+    set is_clock_pin($name) 1
+    if {$kind eq "sram"} {
+        set group sram
+    } elseif {$mode eq "tile"} {
+        set group ""
+    } elseif {[regexp {^(u_tile_\d+)/} $name -> tile]} {
+        set group $tile
+    } else {
+        set group top
+    }
+    lappend members($group) $name
+}
+foreach tile $tiles {
+    if {[llength $members($tile)] == 0} {
+        give_up "no clock pins found in [expr {$tile eq "" ? "the tile" : $tile}]"
+    }
+}
+set pin_count [expr {[llength $clock_pins] / 2}]
+set tile_count [expr {$pin_count - [llength $members(top)] - [llength $members(sram)]}]
+say "$pin_count clock pins: [llength $members(top)] top registers, [llength $members(sram)] SRAMs,\
+     $tile_count tile registers"
+
+# Find the first cells behind each tile's clock pin
+foreach tile $tiles {
+    set net_name [expr {$tile eq "" ? "clk" : "$tile/clk"}]
+    set net [get_nets -quiet $net_name]
+    set entry($tile) {}
+    if {$net ne ""} {
+        set entry($tile) [get_pins -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+    }
+    if {[llength $entry($tile)] == 0} {
+        give_up "no cell on the clock net $net_name"
+    }
+}
+
+# Find the registers on each side of every SRAM
+# Only flip-flops and latches count as drivers and loads. Other
+# startpoints and endpoints are counted and shown.
+foreach {cell clock_pin} $srams {
+    set sram [get_full_name $cell]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set drivers($sram) {}
+    set other_drivers($sram) 0
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+        set name [get_full_name $pin]
+        if {[info exists is_clock_pin($name)] && [lsearch -exact $members(sram) $name] < 0} {
+            lappend drivers($sram) $name
+        } else {
+            incr other_drivers($sram)
+        }
+    }
+    set loads($sram) {}
+    set other_loads($sram) 0
+    foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+        set name [get_full_name $pin]
+        set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+        set clock_name [expr {[dict exists $instance_clock $instance] ? [dict get $instance_clock $instance] : ""}]
+        if {$clock_name ne "" && [lsearch -exact $members(sram) $clock_name] < 0} {
+            lappend loads($sram) $clock_name
+        } else {
+            incr other_loads($sram)
+        }
+    }
+    set drivers($sram) [lsort -unique $drivers($sram)]
+    set loads($sram) [lsort -unique $loads($sram)]
+    if {[llength $drivers($sram)] == 0} {
+        give_up "no register drives SRAM $sram"
+    }
+}
+if {$mode eq "flat"} {
+    say "traced the registers around [expr {[llength $srams] / 2}] SRAMs"
+}
+
+################################################################
+# Measure
+################################################################
+
+# Find the earliest and latest of a list of clock pins
+proc spread {names arrivals} {
+    set low ""
+    set high ""
+    foreach name $names {
+        set value [dict get $arrivals $name]
+        if {$low eq "" || $value < $low} {
+            set low $value
+            set low_name $name
+        }
+        if {$high eq "" || $value > $high} {
+            set high $value
+            set high_name $name
+        }
+    }
+    return [list $low $high [expr {$high - $low}] $low_name $high_name]
+}
+
+# Judge one figure against its limit, and record a miss in the caller
+proc judge {channel label value limit sense} {
+    upvar failures failures
+    if {$value eq ""} {
+        set result "not measured"
+        lappend failures "$label not measured"
+    } elseif {($sense eq "max" && $value <= $limit) || ($sense eq "min" && $value >= $limit)} {
+        set result pass
+    } else {
+        set result FAIL
+        lappend failures "$label [ps $value] ps against $limit ps"
+    }
+    puts $channel [format "%-44s %10s %10s  %s" $label \
+                       [expr {$value eq "" ? "-" : [ps $value]}] "$sense $limit" $result]
+}
+
+# Time every clock pin and judge one run
+proc measure {derate report_file} {
+    global clock_pins members group_names tiles entry srams drivers loads
+    global other_drivers other_loads mode corner corner_code
+    global max_insertion max_skew min_lead max_lead
+    global budget_tile_pin budget_tile_insertion budget_tile_skew budget_flop_window
+    global header_lines
+
+    # Read the rising arrival at every clock pin
+    # A pin that the clock does not reach, or reaches inverted, cannot be
+    # timed as a rising edge, and fails the run.
+    set late {}
+    set early {}
+    set unclocked {}
+    set inverted {}
+    foreach {pin kind} $clock_pins {
+        set name [get_full_name $pin]
+        if {[llength [get_property $pin clocks]] == 0} {
+            lappend unclocked $name
+            continue
+        }
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall] || $rise >= $fall} {
+            lappend inverted $name
+            continue
+        }
+        dict set late $name $rise
+        dict set early $name [get_property $pin arrival_min_rise]
+    }
+
+    set channel [open $report_file w]
+    foreach text $header_lines {
+        puts $channel $text
+    }
+    puts $channel "Run: $corner_code, $derate"
+    puts $channel ""
+    set failures {}
+    if {[llength $unclocked] > 0 || [llength $inverted] > 0} {
+        puts $channel "Clock pins not reached by clk: [llength $unclocked]"
+        foreach name [lrange $unclocked 0 19] {
+            puts $channel "  $name"
+        }
+        puts $channel "Clock pins reached with the clock inverted: [llength $inverted]"
+        foreach name [lrange $inverted 0 19] {
+            puts $channel "  $name"
+        }
+        lappend failures "[expr {[llength $unclocked] + [llength $inverted]}] clock pins not timed"
+    }
+
+    # Summarize the whole design and each group
+    set all_names [dict keys $late]
+    if {[llength $all_names] == 0} {
+        give_up "no clock pin could be timed"
+    }
+    lassign [spread $all_names $late] low high skew low_name high_name
+    lassign [spread $all_names $early] early_low
+    set flop_names {}
+    foreach group $group_names {
+        if {$group ne "sram"} {
+            set flop_names [concat $flop_names $members($group)]
+        }
+    }
+    set flop_names [lmap name $flop_names {expr {[dict exists $late $name] ? $name : [continue]}}]
+    lassign [spread $flop_names $late] flop_low flop_high flop_window
+
+    puts $channel "Rising arrival at the clock pins, ps from clk (late arrival unless noted)"
+    puts $channel ""
+    puts $channel [format "%-28s %8s %8s %8s %8s" group count min max spread]
+    foreach group $group_names {
+        set names [lmap name $members($group) {expr {[dict exists $late $name] ? $name : [continue]}}]
+        if {[llength $names] == 0} {
+            continue
+        }
+        lassign [spread $names $late] group_low group_high group_spread
+        set label [dict get [dict create $group $group top "top flip-flops and latches" \
+                                 sram SRAMs "" "tile flip-flops and latches"] $group]
+        puts $channel [format "%-28s %8d %8s %8s %8s" $label [llength $names] \
+                           [ps $group_low] [ps $group_high] [ps $group_spread]]
+    }
+    puts $channel [format "%-28s %8d %8s %8s %8s" "all clock pins" [llength $all_names] \
+                       [ps $low] [ps $high] [ps $skew]]
+    puts $channel ""
+    puts $channel "Earliest: [ps $low] ps at $low_name"
+    puts $channel "Latest: [ps $high] ps at $high_name"
+    puts $channel "Earliest early arrival: [ps $early_low] ps, so late minus early spans [ps [expr {$high - $early_low}]] ps"
+
+    # Time the tile clock pins and the tree inside each tile
+    set worst_pin ""
+    set worst_inside ""
+    set worst_tile_skew ""
+    puts $channel ""
+    puts $channel "Tile clock pins, arrival at the first cells behind the pin"
+    puts $channel ""
+    puts $channel [format "%-10s %10s %10s %10s" tile "pin" "inside" "skew"]
+    foreach tile $tiles {
+        set pin_arrival ""
+        foreach pin $entry($tile) {
+            set value [get_property $pin arrival_max_rise]
+            if {![string is double -strict $value]} {
+                give_up "no clock arrival at [get_full_name $pin]"
+            }
+            if {$pin_arrival eq "" || $value < $pin_arrival} {
+                set pin_arrival $value
+            }
+        }
+        set names [lmap name $members($tile) {expr {[dict exists $late $name] ? $name : [continue]}}]
+        lassign [spread $names $late] tile_low tile_high tile_skew
+        set inside [expr {$tile_high - $pin_arrival}]
+        puts $channel [format "%-10s %10s %10s %10s" [expr {$tile eq "" ? "cbr_tile" : $tile}] \
+                           [ps $pin_arrival] [ps $inside] [ps $tile_skew]]
+        foreach {variable value} [list worst_pin $pin_arrival worst_inside $inside worst_tile_skew $tile_skew] {
+            if {[set $variable] eq "" || $value > [set $variable]} {
+                set $variable $value
+            }
+        }
+    }
+
+    # Measure the SRAM clock lead
+    set lead_low ""
+    set lead_high ""
+    if {$mode eq "flat"} {
+        puts $channel ""
+        puts $channel "SRAM clock lead, register arrival minus SRAM arrival (limit $min_lead to $max_lead ps before the drivers)"
+        puts $channel ""
+        puts $channel [format "%-38s %8s %8s %8s %8s %8s %8s %8s" SRAM clock drivers \
+                           "min" "max" loads "min" "max"]
+        foreach {cell clock_pin} $srams {
+            set sram [get_full_name $cell]
+            set clock_name [get_full_name $clock_pin]
+            if {![dict exists $late $clock_name]} {
+                continue
+            }
+            set sram_arrival [dict get $late $clock_name]
+            set driver_leads [lmap name $drivers($sram) {
+                expr {[dict exists $late $name] ? [dict get $late $name] - $sram_arrival : [continue]}
+            }]
+            set load_leads [lmap name $loads($sram) {
+                expr {[dict exists $late $name] ? [dict get $late $name] - $sram_arrival : [continue]}
+            }]
+            if {[llength $driver_leads] == 0} {
+                lappend failures "no timed driver at SRAM $sram"
+                continue
+            }
+            set driver_low [tcl::mathfunc::min {*}$driver_leads]
+            set driver_high [tcl::mathfunc::max {*}$driver_leads]
+            if {[llength $load_leads] > 0} {
+                set load_text [format "%8d %8s %8s" [llength $load_leads] \
+                                   [ps [tcl::mathfunc::min {*}$load_leads]] [ps [tcl::mathfunc::max {*}$load_leads]]]
+            } else {
+                set load_text [format "%8d %8s %8s" 0 - -]
+            }
+            puts $channel [format "%-38s %8s %8d %8s %8s %s" $sram [ps $sram_arrival] \
+                               [llength $driver_leads] [ps $driver_low] [ps $driver_high] $load_text]
+            if {$other_drivers($sram) > 0 || $other_loads($sram) > 0} {
+                puts $channel "  also $other_drivers($sram) other startpoints and $other_loads($sram) other endpoints"
+            }
+            if {$lead_low eq "" || $driver_low < $lead_low} {
+                set lead_low $driver_low
+            }
+            if {$lead_high eq "" || $driver_high > $lead_high} {
+                set lead_high $driver_high
+            }
+        }
+    }
+
+    # Judge the limits
+    puts $channel ""
+    puts $channel [format "%-44s %10s %10s  %s" check value limit result]
+    if {$mode eq "flat"} {
+        judge $channel "insertion, clk to any clock pin" $high $max_insertion max
+        judge $channel "skew over all clock pins" $skew $max_skew max
+        judge $channel "SRAM lead before its drivers, least" $lead_low $min_lead min
+        judge $channel "SRAM lead before its drivers, most" $lead_high $max_lead max
+    } else {
+        judge $channel "insertion inside the tile" $high $max_insertion max
+        judge $channel "flip-flop skew inside the tile" $skew $max_skew max
+    }
+
+    # Show the budgets that the limits are built from
+    if {$mode eq "flat"} {
+        puts $channel ""
+        puts $channel "Budgets, shown and not judged"
+        puts $channel [format "%-44s %10s %10s" "clk to the tile clock pins, latest" [ps $worst_pin] $budget_tile_pin]
+        puts $channel [format "%-44s %10s %10s" "insertion inside a tile, most" [ps $worst_inside] $budget_tile_insertion]
+        puts $channel [format "%-44s %10s %10s" "flip-flop skew inside a tile, most" [ps $worst_tile_skew] $budget_tile_skew]
+        puts $channel [format "%-44s %10s %10s" "flip-flop window, whole design" [ps $flop_window] $budget_flop_window]
+    }
+
+    set result [expr {[llength $failures] == 0 ? "pass" : "FAIL"}]
+    puts $channel ""
+    puts $channel "Result: $result"
+    foreach failure $failures {
+        puts $channel "  $failure"
+    }
+    close $channel
+    say "$derate: insertion [ps $high] ps, skew [ps $skew] ps[expr {$lead_low eq "" ? "" : ", SRAM lead [ps $lead_low] to [ps $lead_high] ps"}], $result"
+
+    return [list [dict create derate $derate insertion $high skew $skew lead_min $lead_low \
+                      lead_max $lead_high registers [llength $all_names] result $result] $late]
+}
+
+# Describe the inputs at the head of every report
+set netlists [join $netlist_files ", "]
+set limits "insertion $max_insertion ps, skew $max_skew ps"
+if {$mode eq "flat"} {
+    append limits ", SRAM lead $min_lead to $max_lead ps"
+}
+if {$overridden} {
+    append limits " (set by option, not the specification's)"
+}
+set header_lines [list "Clock arrival, $mode mode, $corner corner ($corner_code)" \
+                      "Netlists: $netlists" \
+                      "Parasitics: $parasitics" \
+                      "Instances: $cell_count" \
+                      "Limits: $limits" \
+                      ""]
+
+# Run without derate, then with the OCV derate on every cell and wire
+say "timing without derate"
+lassign [measure "no derate" $out_dir/${corner}_no_derate.rpt] plain_run arrivals
+set channel [open $out_dir/${corner}.arrivals w]
+dict for {name value} $arrivals {
+    puts $channel [list $name $value]
+}
+close $channel
+
+say "timing with OCV derate 0.95 / 1.05"
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+lassign [measure "OCV derate" $out_dir/${corner}_ocv_derate.rpt] derated_run
+
+# Hand the figures to the summary
+set seconds [format %.0f [expr {([clock milliseconds] - $started) / 1000.0}]]
+set channel [open $out_dir/${corner}.figures w]
+puts $channel [dict create netlists $netlists parasitics $parasitics limits $limits \
+                   development [expr {$missing > 0}] seconds $seconds \
+                   runs [list $plain_run $derated_run]]
+close $channel
+say "reports in $out_dir"
+if {[dict get $plain_run result] ne "pass" || [dict get $derated_run result] ne "pass"} {
+    exit 1
+}
+exit 0
