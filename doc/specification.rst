@@ -651,6 +651,25 @@ its full outline) over the core area. The starting figure is 52% in the tile
 and 52% at the top. Data flows from north to south, and lane ``i`` runs
 straight down column ``i``.
 
+.. list-table:: Outlines fixed at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization at the floorplan
+   * - ``cbr_top``
+     - 730.378 x 365.189
+     - 4.32, 2.16 to 726.03, 362.88
+     - 52%
+   * - ``cbr_tile``
+     - 76.032 x 93.42
+     - 1.08, 1.08 to 74.952, 92.34
+     - 52%
+
+The tile's figure includes one tie cell for each scan input, which the
+stitching later removes, so the placed tile reads 48.6%.
+
 .. list-table:: Top-level bands, north to south
    :header-rows: 1
 

@@ -203,7 +203,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-report [regexp -line {^export CORE_UTILIZATION\s*=\s*52\s*$} $settings] "CORE_UTILIZATION is 52 in the flow settings"
+report [regexp -line {^export DIE_AREA\s*=\s*0 0 730.378 365.189\s*$} $settings] "the outline is fixed at 730.378 x 365.189 um in the flow settings"
 report [expr {$utilization >= 51.0 && $utilization <= 55.0}] \
   [format "utilization %.1f%% of a %.0f um2 core (51 to 55)" $utilization $core_area]
 

@@ -31,13 +31,12 @@ export SDC_FILE               = $(TOP_FLOW_DIR)/cbr_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.889
 
 # Floorplan
-# Utilization counts every instance at its outline, tiles and SRAMs
-# included. The side margins are twice the top and bottom ones, so the die
-# keeps the core's 2:1 shape. Signals stop at M7, which leaves M8 and M9 to
-# the supply.
-export CORE_UTILIZATION     = 52
-export CORE_ASPECT_RATIO    = 0.5
-export CORE_MARGIN          = 2.16 2.16 4.32 4.32
+# The outline is fixed at RTL freeze. It is the 2:1 die that a utilization
+# setting of 52% gave for the frozen netlist, counting every instance at its
+# outline, tiles and SRAMs included. The side margins are twice the top and
+# bottom ones. Signals stop at M7, which leaves M8 and M9 to the supply.
+export DIE_AREA             = 0 0 730.378 365.189
+export CORE_AREA            = 4.32 2.16 726.03 362.88
 export MAX_ROUTING_LAYER    = M7
 export POST_FLOORPLAN_TCL   = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
