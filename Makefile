@@ -9,7 +9,7 @@ include $(ROOT)/flow/top.mk
 .DEFAULT_GOAL := help
 .PHONY: help model cases bench tile-test top-smoke frame-time tests reset-x \
         reset-x-broken scan-sim scan-sim-broken flat-clock tile-clock flat-clock-broken coverage lock function early \
-        tile-early ci images signoff
+        tile-early ci images images-final signoff
 
 help:
 	@echo "model       reference model checks and the rotation schedule"
@@ -117,6 +117,13 @@ images:
 		IMAGE_FILE=doc/images/cbr_tile_place.png $(IMAGE)
 	IMAGE_DB=build/top/results/asap7/cbr_top/base/3_place.odb \
 		IMAGE_FILE=doc/images/cbr_top_place.png $(IMAGE)
+
+# Layout pictures of both routed levels
+images-final:
+	IMAGE_DB=build/tile/results/asap7/cbr_tile/base/6_final.odb \
+		IMAGE_FILE=doc/images/cbr_tile_final.png $(IMAGE)
+	IMAGE_DB=build/top/results/asap7/cbr_top/base/6_final.odb \
+		IMAGE_FILE=doc/images/cbr_top_final.png $(IMAGE)
 
 # Both levels to GDS, then the sign-off runs, tile first
 signoff: tile-final

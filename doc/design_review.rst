@@ -7,8 +7,8 @@ against the floorplan, timing budgets across the levels and corners, the
 clock and power plans, and the design's own hazards. A second review of the
 plan added cases S1 to S4. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the test or run that covers
-it. Bench runs are named by their ``+test`` plusarg. A check marked as not
-run yet belongs to a flow stage that is not built yet.
+it. Bench runs are named by their ``+test`` plusarg. The results of the
+layout checks are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,9 @@ run yet belongs to a flow stage that is not built yet.
      - medium
      - One lockup latch only, between the top's segment and the tile chain.
        ``scan_out`` is gated with ``scan_en``.
-     - scan shift simulation through every chain; sign-off timing in
-       ``shift`` and ``func`` (neither run yet: the chains are not stitched)
+     - ``make scan-sim`` (``tests/scan``), which traces every chain in the
+       final netlists and shifts a pattern through it; sign-off timing in
+       ``shift`` and ``func``
    * - R7
      - The outline rule contradicted the tile array. Sixteen tiles of 60 by
        80 um needed 550 um of width in a 560 um die, and neither reading of
@@ -94,8 +95,9 @@ run yet belongs to a flow stage that is not built yet.
      - medium
      - Budgets of 360 ps at the top and 190 ps in the tile, measured without
        OCV derate.
-     - flat timing script at the slow and fast corners for every tile
-       instance (not written yet: no clock tree is built)
+     - ``make flat-clock`` (``flow/common/flat_clock.tcl``), which times
+       the clock of both final netlists with their parasitics at SS and FF,
+       with and without derate, for every tile instance
    * - R9
      - The pin counts were wrong (1,543 inputs, 515 south pins, 521 SRAM
        signal pins), and ``rst_n`` and the scan ports were on no edge.
@@ -109,8 +111,8 @@ run yet belongs to a flow stage that is not built yet.
        3,168 inputs, 4,900 to 9,500 cells beyond the top's 15,000.
      - medium
      - SRAM clock pins arrive 30 to 50 ps before their driving flip-flops.
-     - hold at the fast corner in sign-off; hold-buffer count reported with
-       the top's cell count (not run yet: no clock tree is built)
+     - hold at the fast corner in sign-off; SRAM lead in ``make
+       flat-clock``; hold-buffer count in the run records
    * - S1
      - A next frame arriving one cycle into the drain of the previous one,
        with a parity change, met three empty slots instead of two. Its TL
@@ -131,8 +133,9 @@ run yet belongs to a flow stage that is not built yet.
      - Each tile draws the power of its own sign-off run on the sustained
        workload at its M6 supply pins, and the top's analysis is not
        accepted if any tile instance draws no power.
-     - top-level IR-drop run in sign-off, with the per-instance power report
-       checked for every tile (not run yet: the levels are not routed)
+     - top-level IR-drop run in sign-off, where each hardened tile draws
+       its own sign-off run's power unless the configuration names another
+       figure (it names none)
    * - S3
      - A pixel with current and history IDs both ``16'hFFFF`` counted as a
        match and took a history color that does not exist.
@@ -147,5 +150,5 @@ run yet belongs to a flow stage that is not built yet.
      - The SRAM lead is inside the window. SRAM-driving flip-flops sit at
        the late end of a 50 ps flip-flop window, and the corner change keeps
        30 ps.
-     - flat timing script (insertion and skew over flip-flops and SRAM pins
-       at both corners; not written yet: no clock tree is built)
+     - ``make flat-clock`` (insertion and skew over flip-flops and SRAM
+       pins at both corners, and the lead of each SRAM)

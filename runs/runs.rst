@@ -74,3 +74,36 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - 1,026 hold buffers added, 55% utilization
      - t4_tile_cts_hook
+   * - T5
+     - tile
+     - 97371a1
+     - GDS and sign-off
+     - +1.3
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 22,532, 53.4% utilization, 1,715 hold buffers
+     - t5_tile_signoff
+   * - T6
+     - tile
+     - 97371a1 with a scan_out buffer and 20% slew margin
+     - final report after detailed routing
+     - -22.5
+     - -79.8
+     - 0 violations
+     - 0
+     - 0
+     - 22,621, 53.5% utilization
+     - t5_tile_signoff
+   * - P3
+     - top
+     - 97371a1
+     - clock tree, then global route
+     - -162.1
+     - -8,006
+     - -143.9 (estimated, FF)
+     - 0
+     - not run
+     - 23,040 hold buffers added
+     - p3_top_clock

@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis, and the chains are stitched in the layout"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["u_tile_*_scan_lockup"]
+reason = "one lockup latch between the top's scan segment and each tile's chain (specification, Test, reset and clock gating)"
+
 # SRAM power
 # The SRAM model has no power view, so each macro is counted at 3 mW. Each
 # tile draws the power of its own sign-off run.

@@ -62,7 +62,12 @@ export TOP_SDC                = $(TOP_FLOW_DIR)/cbr_top_func.sdc
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # Global routing
+# Timing repair after global routing is skipped. In the first full run it
+# added 2,700 hold buffers over 40 minutes and then stalled at -61 ps on a
+# scan input, adding buffers without gain, after the repair that follows the
+# clock tree had already run.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -12,44 +12,61 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 `fakeram7_64x256` strip-buffer SRAMs and 16 placements of one hardened tile,
 `cbr_tile`.
 
-![cbr_top after placement](doc/images/cbr_top_place.png)
+**Status: not signed off.** Both levels reach GDS with the frozen RTL. The
+tile's sign-off run passes 25 of its 26 checks, and its one failure
+(electrical: slew 0.4 ps over on two pins, and `scan_out` without a port
+buffer) is in `signoff/pending`. The top's clock tree misses the
+specification's insertion and skew limits, and its sign-off run is recorded
+in runs P4.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The clock trees, routing, GDS and the sign-off runs of the layout
-checks come next.
+**RTL freeze** is at commit eb40037. The last changes before it were
+`m_out_tlast` loaded only with a beat (the four-state reset simulation found
+it unknown for two cycles after reset) and the `scan_out` ports gated with
+`scan_en`. The outlines are fixed at that netlist: the top at 730.378 by
+365.189 um, the tile at 76.032 by 93.42 um, both at 52% utilization at the
+floorplan as the specification counts it. From RTL freeze, CI also runs
+coverage and the reset simulation, and later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func mode, slow corner | 0.888889 ns | tile placed: +76.8 ps worst setup slack; top placed: +64.5 ps | T2, P2 at 99a7e60 |
-| Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | bench `+test=workload`, signoff bench |
+| Clock, func mode, slow corner | 0.888889 ns | tile sign-off: +1.3 ps setup at SS, +4.6 ps hold at FF | T5 at 97371a1 |
+| Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | signoff bench at dcf5c39 |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
-| Bit-exact output | every beat of frames up to 512x256 | 11 of 11 bench runs pass | signoff bench at 3f96a9c |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at 3f96a9c |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage at 35d4abe |
-| Tile size | about 24,000 cells | 20,493 synthesized, 23,503 placed, `RF_DEPTH` 48 | T1, T2 |
-| Top's own size | about 15,000 cells | 21,940 synthesized, 32,165 placed | P2 |
-| Utilization | 52% at each level | tile 51.1%, top 52.7% | T2, P2 |
-| SLVT share | at most 35% at each level | tile 25.8%, top 11.7% | T2, P2 |
-| Outline | 2:1 rectangle | 730.48 x 365.24 um | P2 |
-| Tile channels | at most 10 um | 9.98 um (columns), 9.99 um (rows) | P2 |
-| Clock insertion delay | at most 595 ps at SS | not measured yet (no clock tree) | |
-| Clock skew | at most 100 ps over both levels | not measured yet | |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | not run yet | |
-| Hold at FF | met | not judged yet (ideal clocks) | |
+| Bit-exact output | every beat of frames up to 512x256 | 11 of 11 bench runs pass | signoff bench at dcf5c39 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at dcf5c39 |
+| Coverage | 90% of lines and branches | 100% of 463 lines, 100% of 179 branches | `make coverage` at dcf5c39 |
+| Reset | no control output unknown after reset | passes | `make reset-x` at dcf5c39 |
+| Scan | every chain shifts | tile chain of 3,811 flops passes | `make scan-sim` (tile) on T5 |
+| Tile size | about 24,000 cells | 20,493 synthesized, 22,532 routed, `RF_DEPTH` 48 | T5 |
+| Tile utilization | 52% | 52% at the floorplan, 48.6% placed, 53.4% routed | T5 |
+| Tile SLVT share | at most 35% | 30.9% placed, 27.7% routed | T5 |
+| Tile clock | 190 ps insertion, 20 ps skew | 267.1 ps, 57.9 ps at SS (extracted, no derate) | `make tile-clock` on T5 |
+| Tile IR drop | 0.5% | 0.43% | T5 sign-off |
+| Tile power | | 11.05 mW on the bench workload | T5 sign-off |
+| Top's own size | about 15,000 cells | 21,372 in the synthesis report | P3 |
+| Top utilization, SLVT | 52%, at most 35% | 52.6% and 14.6% placed | P3 |
+| Outline | 2:1 rectangle | 730.378 x 365.189 um | P3 |
+| Clock insertion | at most 595 ps at SS | top registers 509 to 955 ps after the tree (estimated) | P3 |
+| Clock skew | at most 100 ps over both levels | 445 ps at the top's registers after the tree (estimated) | P3 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
 
 ## Layout
 
-The top is 730.48 by 365.24 um. From north to south it holds the input
+The top is 730.378 by 365.189 um. From north to south it holds the input
 registers under the stream pins, the 12 SRAMs with their logic channels,
 the distribution registers, the 8 by 2 tile array and the output merge
-above the result pins. The tile below is 76.032 by 93.42 um, with its
-inputs on the north edge and its outputs on the south edge.
+above the result pins.
 
-![cbr_tile after placement](doc/images/cbr_tile_place.png)
+![cbr_top after placement](doc/images/cbr_top_place.png)
+
+The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
+outputs on the south edge. Below it is routed (T5).
+
+![cbr_tile routed](doc/images/cbr_tile_final.png)
 
 ## Tools
 
@@ -65,24 +82,33 @@ The project needs these tools, as installed on the build machine:
 
 The test command is `make ci`, which continuous integration runs through
 `.ci/run`. It checks the lock against the specification's limits, runs the
-model checks, the tile unit tests and the sign-off function checks of
-`cbr_top` (design, bench and mutants), takes the tile through placement and
-writes its views, takes the top through its floorplan, holds both to their
-floorplan targets, and runs the sign-off early checks of both levels.
+model checks, the tile unit tests, the four-state reset simulation and its
+broken-RTL run, the sign-off function checks of `cbr_top` (design, bench
+and mutants) and coverage, takes the tile through placement and writes its
+views, takes the top through its floorplan, holds both to their floorplan
+targets, and runs the sign-off early checks of both levels.
 
 | Command | What it does |
 |---|---|
 | `make model` | reference model checks and the tile's rotation schedule |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make tile-test` | tile unit tests at `RF_DEPTH` 24, 32 and 48 |
+| `make reset-x` | four-state reset simulation of the RTL top in Icarus |
 | `make frame-time` | a full 3840x2160 frame on the RTL |
-| `make function` | sign-off lock, design, bench and mutants of `cbr_top` |
-| `make tile-place`, `make tile-abstract` | the tile through placement, then its LEF and Liberty views |
-| `make top-place` | the top through placement, with the tile's views |
-| `make images` | layout pictures of both placed levels |
+| `make function`, `make coverage` | sign-off lock, design, bench and mutants, and coverage, of `cbr_top` |
+| `make tile-final`, `make tile-abstract TILE_VIEW_STAGE=6_final` | the tile to GDS, then its LEF and Liberty views, one corner a session |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | the top stage by stage, with the tile's views |
+| `make scan-sim` | scan shift through every chain of both final netlists |
+| `make flat-clock`, `make tile-clock` | clock insertion and skew of both levels flat, or of the tile alone |
+| `make images`, `make images-final` | layout pictures of both levels, placed or routed |
 | `make signoff` | both levels to GDS and the sign-off runs |
 
-Link `build/` to a folder with room for the databases before a full run.
+The tile's stages are redone when the content of their inputs changes
+(`flow/common/stage_guard.py`), not when only their dates do. The top's
+later stages (`top-cts`, `top-route`, `top-final`) run from the stage
+before them as it stands. The checks of the project's own are described in
+[doc/checks.rst](doc/checks.rst). Link `build/` to a folder with room for
+the databases before a full run.
 
 ## Repository
 
@@ -101,14 +127,17 @@ Link `build/` to a folder with room for the databases before a full run.
 
 ## Open items
 
-- Scan chains are not stitched: every flip-flop is a scan flip-flop with its
-  scan input tied low, and `scan_out` is 0.
-- The clock trees, routing and GDS are not part of the committed build yet. In the tile, the
-  post-tree constraint reload (T4) cut the hold buffers from 3,497 to 1,026
-  and global routing now converges, but the tree builder gives 216 to 278 ps
-  of insertion and 62 ps of skew at SS against the tile's budget of 190 ps
-  and 20 ps, so the gated branches need a scripted tree. That run routed
-  with no detailed-routing violation, and the flow's own final report read
-  -23.4 ps of setup slack at SS on a register-file clock-gate enable.
-- The flow's stages are redone by file dates, as the stock flow does, not by
-  the content of their inputs.
+- The top's clock tree misses the specification's clock budgets: its
+  registers read 509 to 955 ps at SS after the tree, against 595 ps of
+  insertion and 100 ps of skew over both levels, and hold repair needed
+  23,040 buffers (P3). The gated groups need clock gates cloned near their
+  flops and balancing on their spread.
+- The tile's tree, from the tree builder, reads 267 ps of insertion and
+  58 ps of skew at SS against its budget of 190 ps and 20 ps (T5). A
+  scripted gate-level tree was tried and set aside, because the sizing step
+  read arrivals that did not match the timing reports.
+- The tile's electrical check fails on 0.4 ps of slew at two pins and on
+  `scan_out` without a port buffer. The routed-database ECO that would fix
+  both reroutes the whole tile and is not in the flow (T5).
+- The top's own logic is 21,372 cells against the plan's 15,000.
+- The top's stages after placement are not guarded by content.
