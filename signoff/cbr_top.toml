@@ -3,6 +3,10 @@
 include = "signoff/cbr_top.limits.toml"
 design = "design.json"
 
+# The top holds about 400,000 cells with its tiles, so every tool gets four
+# times its usual time
+patience = 4
+
 # The tile's views come from its own run; -D tile_views=DIR points elsewhere
 [vars]
 tile_views = "build/tile/results/asap7/cbr_tile/base"
@@ -42,6 +46,18 @@ reason = "scan flops replace plain flops after synthesis, and the chains are sti
 what = "latch"
 names = ["u_tile_*_scan_lockup"]
 reason = "one lockup latch between the top's scan segment and each tile's chain (specification, Test, reset and clock gating)"
+
+# Input tlast is accepted on every stream and ignored
+[[allow]]
+what = "unread_input"
+names = ["s_col_tlast", "s_his_tlast", "s_ids_tlast"]
+reason = "the configured height decides where each strip ends, so input tlast is ignored (interface, input streams)"
+
+# Bits 31:30 of each color word leave every tile as constant 0
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.out_data[30]", "u_tile_*.out_data[31]", "u_tile_*.out_data[62]", "u_tile_*.out_data[63]"]
+reason = "the tile drives bits 31:30 of both output color words with constant 0 (specification, Formats), so its timing view gives them no clock"
 
 # SRAM power
 # The SRAM model has no power view, so each macro is counted at 3 mW. Each

@@ -74,7 +74,7 @@ proc clock_buffer {name master_name x y loads} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
