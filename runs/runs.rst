@@ -107,3 +107,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - not run
      - 23,040 hold buffers added
      - p3_top_clock
+   * - P4
+     - top
+     - ad9e323
+     - GDS and sign-off
+     - -293.1
+     - -94,238
+     - -120 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 50,371, 53.4% utilization
+     - p4_top_signoff

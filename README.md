@@ -12,12 +12,13 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 `fakeram7_64x256` strip-buffer SRAMs and 16 placements of one hardened tile,
 `cbr_tile`.
 
-**Status: not signed off.** Both levels reach GDS with the frozen RTL. The
-tile's sign-off run passes 25 of its 26 checks, and its one failure
-(electrical: slew 0.4 ps over on two pins, and `scan_out` without a port
-buffer) is in `signoff/pending`. The top's clock tree misses the
-specification's insertion and skew limits, and its sign-off run is recorded
-in runs P4.
+**Status: not signed off.** Both levels reach GDS with the frozen RTL, with
+no routing violation. The tile's sign-off run passes 25 of its 26 checks,
+and its one failure (electrical: slew 0.4 ps over on two pins, and
+`scan_out` without a port buffer) is in `signoff/pending`. The top's run
+fails timing, clocks, electrical, IR drop and the scan rewiring of the tile
+inputs in equivalence, all traced to its clock tree or listed with their
+cause in `signoff/pending` (P4).
 
 **RTL freeze** is at commit eb40037. The last changes before it were
 `m_out_tlast` loaded only with a beat (the four-state reset simulation found
@@ -39,7 +40,6 @@ a report, a review or a failing test.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff mutants at dcf5c39 |
 | Coverage | 90% of lines and branches | 100% of 463 lines, 100% of 179 branches | `make coverage` at dcf5c39 |
 | Reset | no control output unknown after reset | passes | `make reset-x` at dcf5c39 |
-| Scan | every chain shifts | tile chain of 3,811 flops passes | `make scan-sim` (tile) on T5 |
 | Tile size | about 24,000 cells | 20,493 synthesized, 22,532 routed, `RF_DEPTH` 48 | T5 |
 | Tile utilization | 52% | 52% at the floorplan, 48.6% placed, 53.4% routed | T5 |
 | Tile SLVT share | at most 35% | 30.9% placed, 27.7% routed | T5 |
@@ -49,8 +49,13 @@ a report, a review or a failing test.
 | Top's own size | about 15,000 cells | 21,372 in the synthesis report | P3 |
 | Top utilization, SLVT | 52%, at most 35% | 52.6% and 14.6% placed | P3 |
 | Outline | 2:1 rectangle | 730.378 x 365.189 um | P3 |
-| Clock insertion | at most 595 ps at SS | top registers 509 to 955 ps after the tree (estimated) | P3 |
-| Clock skew | at most 100 ps over both levels | 445 ps at the top's registers after the tree (estimated) | P3 |
+| Top timing, func mode | met at every corner | -293 ps setup at SS, -120 ps hold at FF | P4 sign-off |
+| Top routed | no violation | 0 router violations, 50,371 cells, 53.4% utilization, SLVT 9.0% | P4 |
+| Clock insertion | at most 595 ps at SS | 882.9 ps at SS, 545.1 ps at FF (both levels flat, extracted, no derate) | `make flat-clock` on P4 |
+| Clock skew | at most 100 ps over both levels | 414.8 ps at SS, 241.5 ps at FF | `make flat-clock` on P4 |
+| SRAM clock lead | 30 to 50 ps | -70.9 to 340.3 ps at SS | `make flat-clock` on P4 |
+| Top IR drop | 2.5% | 5.40% | P4 sign-off |
+| Scan | every chain shifts | 16 chains of 4,167 to 4,309 flops pass | `make scan-sim` on P4 and T5 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
 
@@ -64,7 +69,10 @@ above the result pins.
 ![cbr_top after placement](doc/images/cbr_top_place.png)
 
 The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
-outputs on the south edge. Below it is routed (T5).
+outputs on the south edge. Below are the routed top (P4) and the routed
+tile (T5).
+
+![cbr_top routed](doc/images/cbr_top_final.png)
 
 ![cbr_tile routed](doc/images/cbr_tile_final.png)
 
@@ -127,15 +135,20 @@ the databases before a full run.
 
 ## Open items
 
-- The top's clock tree misses the specification's clock budgets: its
-  registers read 509 to 955 ps at SS after the tree, against 595 ps of
-  insertion and 100 ps of skew over both levels, and hold repair needed
-  23,040 buffers (P3). The gated groups need clock gates cloned near their
-  flops and balancing on their spread.
+- The top's clock tree misses the specification's clock budgets: both
+  levels flat read 882.9 ps of insertion and 414.8 ps of skew at SS against
+  595 ps and 100 ps, hold repair needed 23,040 buffers, and the top's
+  timing, port skew and SRAM leads fail from it (P3, P4). The gated groups
+  need clock gates cloned near their flops and balancing on their spread.
 - The tile's tree, from the tree builder, reads 267 ps of insertion and
   58 ps of skew at SS against its budget of 190 ps and 20 ps (T5). A
-  scripted gate-level tree was tried and set aside, because the sizing step
+  scripted gate-level tree was tried and set aside, because its sizing step
   read arrivals that did not match the timing reports.
+- The top's drop is 5.4% against 2.5%, not analysed yet.
+- Each tile's `scan_in` is rewired by scan stitching, which equivalence
+  reports. Gating it with `scan_en` in the RTL would make it compare equal
+  in functional mode. That is an RTL change after freeze, for the sign-off
+  report's reason.
 - The tile's electrical check fails on 0.4 ps of slew at two pins and on
   `scan_out` without a port buffer. The routed-database ECO that would fix
   both reroutes the whole tile and is not in the flow (T5).
