@@ -48,9 +48,10 @@ Sign-off
 --------
 
 ``signoff run signoff/cbr_top.toml --record`` (on the configuration of
-ad9e323) passed lock, size, design, bench, coverage, placement, gatesim,
-parasitics, corners, power, grid, macros, exceptions, constrained, sdc,
-LVS and mutants, and failed:
+ad9e323, 41 minutes on 10 jobs) passed 20 checks: lock, size, design,
+bench, coverage, placement, gatesim, parasitics, corners, power (295.9 mW),
+grid, macros, exceptions, constrained, sdc, routing, LVS, DRC, goals and
+mutants. It failed:
 
 ::
 
@@ -84,4 +85,5 @@ are in ``signoff/pending``:
   303.2) um, between the SRAMs and the tile array. Its cause was not
   analysed in this run.
 
-Routing and DRC results are listed in the run table when the run ended.
+``levels`` failed as well, because the tile's own report (T5) says FAIL
+on its pending electrical items.

@@ -16,9 +16,9 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 no routing violation. The tile's sign-off run passes 25 of its 26 checks,
 and its one failure (electrical: slew 0.4 ps over on two pins, and
 `scan_out` without a port buffer) is in `signoff/pending`. The top's run
-fails timing, clocks, electrical, IR drop and the scan rewiring of the tile
-inputs in equivalence, all traced to its clock tree or listed with their
-cause in `signoff/pending` (P4).
+passes 20 checks, DRC, LVS and routing among them, and fails timing,
+clocks, electrical, IR drop and the scan rewiring of the tile inputs in
+equivalence, each listed with its cause in `signoff/pending` (P4).
 
 **RTL freeze** is at commit eb40037. The last changes before it were
 `m_out_tlast` loaded only with a beat (the four-state reset simulation found
@@ -50,7 +50,7 @@ a report, a review or a failing test.
 | Top utilization, SLVT | 52%, at most 35% | 52.6% and 14.6% placed | P3 |
 | Outline | 2:1 rectangle | 730.378 x 365.189 um | P3 |
 | Top timing, func mode | met at every corner | -293 ps setup at SS, -120 ps hold at FF | P4 sign-off |
-| Top routed | no violation | 0 router violations, 50,371 cells, 53.4% utilization, SLVT 9.0% | P4 |
+| Top routed | no violation | sign-off routing, DRC and LVS pass; 50,371 cells, 53.4% utilization, SLVT 9.0% | P4 |
 | Clock insertion | at most 595 ps at SS | 882.9 ps at SS, 545.1 ps at FF (both levels flat, extracted, no derate) | `make flat-clock` on P4 |
 | Clock skew | at most 100 ps over both levels | 414.8 ps at SS, 241.5 ps at FF | `make flat-clock` on P4 |
 | SRAM clock lead | 30 to 50 ps | -70.9 to 340.3 ps at SS | `make flat-clock` on P4 |
