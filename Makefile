@@ -60,7 +60,7 @@ reset-x-broken:
 
 # Minimum-length resets from random start states, and the same runs on a copy
 # of the RTL with one reset removed, which must fail
-.PHONY: reset-random reset-random-broken mutant-92 mutant-99 mutant-99-proof \
+.PHONY: reset-random reset-random-broken mutant-92 mutant-99 mutant-99-proof mutant-92-proof mutant-92-proof-broken \
         mutant-99-proof-broken
 reset-random:
 	bash tests/reset_random/run.sh
@@ -82,6 +82,15 @@ mutant-99-proof:
 
 mutant-99-proof-broken:
 	bash tests/mutants/prove_99.sh --broken
+
+# Mutant 92 never changes m_out_tdata while m_out_tvalid is high, nor any
+# other port, and two broken copies of its proof benches, which must be
+# refuted
+mutant-92-proof:
+	bash tests/mutants/prove_92.sh
+
+mutant-92-proof-broken:
+	bash tests/mutants/prove_92.sh --broken
 
 # Scan shift on the final netlists of both levels
 scan-sim:

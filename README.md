@@ -39,7 +39,7 @@ simulations ran again and passed (figures below).
 |---|---|---|---|
 | Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | sign-off bench, T10 run at 97a4f2b |
 | Bit-exact output | every beat of frames up to 512x256 | 14 of 14 bench items pass | sign-off bench, CI rehearsal at 8b892c9 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors (92, 99) | sign-off mutants at 8b892c9 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors (92, 99), each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`) | sign-off mutants at 8b892c9; proof of 92 (both modes, about 10 minutes) on the RTL of 9164a4e |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs | `make reset-x`, `make reset-random` at 8560d0d |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
@@ -165,9 +165,6 @@ the databases before a full run.
 - Before the tree's timing repair, `m_out_tready` into the merge's cloned
   clock-gate enables missed setup by 82 ps at SS (P7 trial); it has no
   balanced buffer tree of its own.
-- Mutant 92 of the tile (`u_tile_7.up_row` stuck at 0) is neither killed
-  by a test nor proven invisible; mutant 99 is proven invisible
-  (`make mutant-99-proof`).
 - The top's hand-off views (`make handoff`) have not been built from a
   routed top of the revised tree; the tile's part was built and read back.
 - `scan_en` is untimed in both sign-off modes, which hold it by case
