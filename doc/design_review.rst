@@ -7,8 +7,9 @@ against the floorplan, timing budgets across the levels and corners, the
 clock and power plans, and the design's own hazards. A second review of the
 plan added cases S1 to S4. The revision of the clock structure, the tile's
 clock pin and the reset fan-out after the first routed build was reviewed in
-the same way, cases C1 to C14. Each row gives the failing case, its severity,
-the fix that the specification now carries, and the test or run that covers
+the same way, cases C1 to C14. Rows M1 and M2 record the two control
+mutants that survive sign-off's bench. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or run that covers
 it. Bench runs are named by their ``+test`` plusarg. The results of the
 layout checks are in the run records.
 
@@ -355,3 +356,25 @@ layout checks are in the run records.
        the two constant bits per word in the output-delay check.
      - document review against the tile abstract, sign-off unconstrained
        endpoint report
+   * - M1
+     - Sign-off's mutant 92 (``up_row`` of ``u_tile_7`` stuck at 0) survives
+       the bench: no bench frame shows a difference at the ports.
+     - low
+     - None in the design. A proof shows that the mutant cannot be seen at
+       the ports: tile 7 and its mutant read the same writes in every slot
+       after reset (k-induction), so they differ only in registers loaded
+       during reset, and on ``cbr_top`` none of those reaches
+       ``m_out_tdata`` while ``m_out_tvalid`` is high (PDR), with
+       ``scan_en`` at 0 and resets of at least 8 cycles.
+     - ``make mutant-92-proof``, and ``make mutant-92-proof-broken``, whose
+       two weakened benches must be refuted
+   * - M2
+     - Sign-off's mutant 99 (``~rst_n`` dropped from the enable of
+       ``u_tile_15.u_outbuf.u_bottom_gate``) survives the bench: no bench
+       frame shows a difference at the ports.
+     - low
+     - None in the design. A proof shows that the register that the gate
+       no longer opens in reset never reaches ``m_out_tdata`` while
+       ``m_out_tvalid`` is high.
+     - ``make mutant-99-proof``, and ``make mutant-99-proof-broken``, whose
+       weakened bench must be refuted
