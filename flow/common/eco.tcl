@@ -198,6 +198,8 @@ set removed [expr {[dict size $masters_before] + $added - [llength [$block getIn
 puts "eco: $added cells added, $removed removed, $resized resized, [llength $locked] unchanged"
 
 # Legalize only the new and resized cells
+# The level's global routing settings apply to the incremental route too.
+source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 foreach inst $locked {
     $inst setPlacementStatus LOCKED
@@ -240,6 +242,7 @@ log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # Route in detail with the flow's settings
+source_step_tcl PRE DETAIL_ROUTE
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

@@ -70,6 +70,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 export TILE_SDC = $(TILE_FLOW)/cbr_tile.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 12 sinks within 25 um
+# T11's tree left four leaf nets whose far sinks saw 71.7 ps of slew at SS
+# behind a 40 ps driver, so the leaf wire sets the slew.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 
 # Timing and electrical margins
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block's own

@@ -72,6 +72,7 @@ export TOP_LEAF_SPAN_UM       = 30
 # window; in P3 and P4 it stalled on the hold misses of a 415 ps skew, and
 # skipping it also skipped its slew repair (827 pins over in P4).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/droute.tcl
 
 # Electrical margins, as in the tile
 export SLEW_MARGIN = 5

@@ -1,4 +1,14 @@
 # cbr_top global routing settings
 
+# Route signals to M8 at no capacity
+# The global router blocks the highest routing layer over a macro whose
+# obstructions reach the layer below it. With M7 as the highest layer, the
+# tiles' M6 obstruction closed M7 over every tile except the clock pin's
+# window, so the column feeds could not reach the pins (P8). With M8 as the
+# highest layer and no capacity on it, M7 stays open over the tiles and no
+# signal uses M8. The detailed route stops at M7 again (droute.tcl).
+set_routing_layers -signal M2-M8
+set_global_routing_layer_adjustment M8 1.0
+
 # Keep the clock on M5 to M7
 set_routing_layers -clock M5-M7
