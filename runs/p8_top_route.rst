@@ -69,3 +69,40 @@ synthesis:
   M7 cells beside the pin unexplained.
 - The fallback of review row C4: the clock pin on the tile's side edge,
   with alternate columns mirrored and the orientation check changed.
+
+Cause, found after P8
+---------------------
+
+A two-tile test of the feed (one column, a BUFx12 in the channel, the
+tile's abstract as written, the platform's global routing settings) gave
+the same picture: 182 overflow, the feed across the tile on M5 and M6. The
+global router's source (``findInstancesObstructions``, ``extendObstructions``
+and ``layerIsBlocked`` in GlobalRouter.cpp) blocks the highest routing layer
+over a block whose obstructions reach the layer below it, with the
+obstructions of that layer. The tile's obstructions end on M6 and the top's
+highest layer was M7, so the four M6 rectangles around the pin window were
+copied onto M7. M7 was then closed over the whole tile except the window,
+and no wire could come down to it. A larger window (ring 2.0 um), a square
+pin of one track and a pin centered in a routing cell each still
+overflowed (131 to 138); ``-grid_origin`` only moves the written guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Two-tile test
+     - Overflow
+     - Feed
+   * - as in P8
+     - 182
+     - across the tile on M5 and M6
+   * - signals routed to M8, M8 at no capacity
+     - 0
+     - down M7, V6 onto the pin
+   * - M6 obstruction with a 3 um slot at the pin column
+     - 0
+     - down M7 in the slot, V6 onto the pin
+
+The first needs no change of the tile, so the top's global route now runs
+to M8 with the layer's capacity at zero (``flow/top/groute.tcl``), and the
+detailed route stops at M7 (``flow/top/droute.tcl``). The ECO stage sources
+both. P9 routed globally with no overflow and no M8 usage.

@@ -270,12 +270,23 @@ for {set attempt 1} {1} {incr attempt} {
         error "eco: detailed route failed on attempt $attempt: $message"
     }
     foreach {line pin} $pins {
-        set pin [string map {\\ {}} $pin]
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst ne "NULL"} {
-            set net [[$inst findITerm [file tail $pin]] getNet]
-        } else {
-            set net [[$block findBTerm $pin] getNet]
+        # The router prints the database's names, whose brackets keep their
+        # escapes, so the name is tried as printed and then unescaped
+        set net NULL
+        foreach name [list $pin [string map {\\ {}} $pin]] {
+            set inst [$block findInst [file dirname $name]]
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [file tail $name]] getNet]
+                break
+            }
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL"} {
+                set net [$bterm getNet]
+                break
+            }
+        }
+        if {$net eq "NULL"} {
+            error "eco: $pin has no net in the database"
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
