@@ -545,7 +545,7 @@ class Guard:
                 if stamp_path.is_file():
                     stamp_path.unlink()
                     decision = "not finished, stamp removed"
-            elif pending is not None and pending.get(stage) != inputs[stage]:
+            elif pending is not None and pending.get(stage, {}) != inputs[stage]:
                 changed = self.describe_change(pending.get(stage, {}), inputs[stage])
                 decision = f"inputs changed while the flow ran ({changed}), no stamp"
                 stopped = stage
