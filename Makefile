@@ -10,7 +10,7 @@ include $(ROOT)/flow/eco.mk
 .DEFAULT_GOAL := help
 .PHONY: help model cases bench tile-test top-smoke frame-time tests reset-x \
         reset-x-broken scan-sim scan-sim-broken ir-map flat-clock tile-clock flat-clock-broken coverage lock function early \
-        tile-early ci images images-final signoff
+        tile-early ci images images-final images-clock signoff
 
 help:
 	@echo "model       reference model checks and the rotation schedule"
@@ -162,6 +162,11 @@ images-final:
 		IMAGE_FILE=doc/images/cbr_tile_final.png $(IMAGE)
 	IMAGE_DB=build/top/results/asap7/cbr_top/eco/6_final.odb \
 		IMAGE_FILE=doc/images/cbr_top_final.png $(IMAGE)
+
+# The top's routed clock nets alone
+TOP_IMAGE_DB ?= build/top/results/asap7/cbr_top/eco/6_final.odb
+images-clock:
+	IMAGE_DB=$(TOP_IMAGE_DB) IMAGE_CLOCK=1 IMAGE_FILE=doc/images/cbr_top_clock.png $(IMAGE)
 
 # Drop map of the top's VDD from its sign-off run
 IR_RUN ?= build/signoff/cbr_top

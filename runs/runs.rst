@@ -217,3 +217,36 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - 26 sign-off checks pass, IR drop 0.277%; clock pin slew fails (64.7 ps at TT)
      - t11_tile_signoff
+   * - T12
+     - tile
+     - e844e0e
+     - GDS, ECO and sign-off
+     - +25.5 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 27 sign-off checks pass; clock pin slew fails on 1 pin (74.1 ps at TT)
+     - t12_t13_tile_tree
+   * - T13
+     - tile
+     - 0eb12db (tree stage), T12 placement
+     - routing; ECO stopped
+     - -20.5 (flow, before ECO)
+     - -113.0
+     - +12.4 (flow, FF)
+     - 0
+     - 151 after the ECO's route
+     - far-sink leaf copy; not signed off, step taken out
+     - t12_t13_tile_tree
+   * - P9
+     - top
+     - e844e0e
+     - GDS (no ECO stage); partial sign-off
+     - -94.3 (sign-off)
+     - -2,887
+     - -29.5 (sign-off, FF)
+     - 0
+     - 6 (Rect Only on clk at the port)
+     - clocks, IR drop (1.15%), equivalence and LVS pass; 2,023 hold buffers at the tree stage
+     - p9_top_route

@@ -20,6 +20,13 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
+# Show the clock nets alone when asked
+if {[info exists ::env(IMAGE_CLOCK)] && $::env(IMAGE_CLOCK)} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+}
+
 # Write about 600 pixels of height
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 save_image -resolution [expr {$height / 600.0}] [file normalize $::env(IMAGE_FILE)]

@@ -13,13 +13,15 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 `cbr_tile`.
 
 **Status: not signed off.** Neither level has reached `SIGNOFF PASS`.
-The tile (T11) passes every timing, electrical, DRC, LVS and IR-drop check
-(0.277% against 0.5%), 26 checks in all, and fails only the clock check, on 10 of its 3,811
-clock pins at 64.7 ps of slew at TT against 60. The top's clock tree, now
-timed with its wires (P7), puts its branch means within 18 ps of each other
-at SS and 21 ps at FF (estimated) and needs 2,176 hold cells, but its first
-global route (P8) stops on overflow at the tiles' center clock pins. The open items below give each miss with
-its figure.
+The tile (T12) passes 27 checks, timing (+25.5 ps setup at SS, +11.6 ps
+hold at FF), electrical, DRC, LVS and IR drop among them, and fails only
+the clock check, on one of its 3,811 clock pins at 74.1 ps of slew at TT
+against 60. The top (P9) is routed on the revised clock tree and the
+tiles' center clock pins. Its partial sign-off run passes the clock check,
+IR drop (1.15% against 2.5%), equivalence and LVS, and misses setup by
+94.3 ps at SS on `m_out_tready` into the merge's clock-gate enables, hold
+by 29.5 ps at FF and the slew limit on 174 pins; the top's ECO stage was
+not run on it. The open items below give each miss with its figure.
 
 **RTL freeze** is at commit eb40037. Three changes followed it, each for a
 sign-off result or a review case (9f1d323):
@@ -43,20 +45,20 @@ simulations ran again and passed (figures below).
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs | `make reset-x`, `make reset-random` at 8560d0d |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
-| Tile timing | met at every corner | +13.2 ps setup at SS, +10.5 ps hold at FF (sign-off) | T11 at 5820b16 |
-| Tile clock | 200 ps insertion, 30 ps skew at SS | 258.8 ps, 58.3 ps spread at SS; 153.6 ps, 34.2 ps at FF (extracted, no derate) | `make tile-clock` on T10 |
-| Tile clock slew | at most 60 ps at TT | 64.7 ps, 10 of 3,811 pins over (sign-off clocks) | T11 sign-off |
-| Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 21 cells to the routed tile | T11 |
-| Tile utilization | 52% | 52% at the floorplan; cell area 3,694.3 um2 of a 6,741.6 um2 core routed | T11 sign-off |
-| Tile IR drop | 0.5% | 0.277% (1.94 mV) | T11 sign-off |
-| Tile power | | 11.29 mW on the bench workload | T11 sign-off |
-| Top timing, func mode | met at every corner | -293 ps setup at SS, -120 ps hold at FF | P4 sign-off |
-| Top routed | no violation | routing, DRC and LVS pass | P4 sign-off |
-| Clock insertion | at most 595 ps at SS | 882.9 ps (P4, stock tree); the revised tree's branch means 575 to 593 ps at SS, 351 to 372 ps at FF (P8, estimated wires) | `make flat-clock` on P4; P8 tree stage |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 414.8 ps at SS (P4); register clocks 531 to 619 ps at SS on the revised tree (P7, estimated) | `make flat-clock` on P4; P7 tree stage |
-| SRAM clock lead | 30 to 50 ps at SS | 33 to 84 ps (P8, estimated); 576 of 3,168 SRAM inputs under hold at FF before repair, worst -26.9 ps | P8 tree stage |
-| Top hold repair at the tree | hundreds of cells | 2,176 hold cells (14,101 in P6) | P8 tree stage |
-| Top IR drop | 2.5% | 5.40% (P4); 1.48% estimated on the P4 database with the revised grid | P4 sign-off; `make ir-map` at 6feca12 |
+| Tile timing | met at every corner | +25.5 ps setup at SS, +11.6 ps hold at FF (sign-off) | T12 at e844e0e |
+| Tile clock | 200 ps insertion, 30 ps skew at SS | 257.5 ps, 71.2 ps spread at SS; 162.6 ps, 52.1 ps at FF (extracted, no derate) | `make tile-clock` on T12 |
+| Tile clock slew | at most 60 ps at TT | 74.1 ps, 1 of 3,811 pins over (sign-off clocks) | T12 sign-off |
+| Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 16 cells to the routed tile | T12 |
+| Tile utilization | 52% | 52% at the floorplan; cell area 3,692.8 um2 of a 6,741.6 um2 core routed | T12 sign-off |
+| Tile IR drop | 0.5% | 0.28% (1.96 mV) | T12 sign-off |
+| Tile power | | 11.30 mW on the bench workload | T12 sign-off |
+| Top timing, func mode | met at every corner | -94.3 ps setup at SS (73 endpoints), -29.5 ps hold at FF (106 endpoints), before the ECO stage | P9 sign-off (partial) |
+| Top routed | no violation | global route without overflow; detailed route left 6 Rect Only markers on `clk` at the port; LVS passes, DRC not run | P9 |
+| Clock insertion | at most 595 ps at SS | 611.9 ps at SS, 404.4 ps at FF (P4: 882.9 ps) | `make flat-clock` on P9 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 145.9 ps at SS, 91.1 ps at FF, 189.0 ps derated; port group 106.9 ps (P4: 414.8 ps at SS); sign-off's own clock check passes | `make flat-clock` on P9; P9 sign-off |
+| SRAM clock lead | 30 to 50 ps at SS | 6.6 to 67.6 ps at SS, 5.2 to 43.0 ps at FF (extracted) | `make flat-clock` on P9 |
+| Top hold repair at the tree | hundreds of cells | 2,023 hold cells (P4: 23,040) | P9 tree stage |
+| Top IR drop | 2.5% | 1.15% on VDD (8.04 mV), 1.52% on VSS (P4: 5.40%) | P9 sign-off |
 | Scan | every chain shifts | 16 chains of 4,167 to 4,309 flops pass | `make scan-sim` on P4 and T5 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
@@ -71,10 +73,16 @@ above the result pins.
 ![cbr_top after placement](doc/images/cbr_top_place.png)
 
 The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
-outputs on the south edge. Below are the routed top (P4) and the routed
-tile (T11).
+outputs on the south edge. Below are the routed top (P9, before its ECO
+stage), its routed clock nets alone, its VDD drop map from the P9
+sign-off run, and the routed tile (T12). The eight M7 feeds come down the
+middle of each tile column onto the tiles' center clock pins.
 
 ![cbr_top routed](doc/images/cbr_top_final.png)
+
+![cbr_top clock nets](doc/images/cbr_top_clock.png)
+
+![cbr_top VDD drop](doc/images/cbr_top_ir.png)
 
 ![cbr_tile routed](doc/images/cbr_tile_final.png)
 
@@ -111,7 +119,7 @@ targets, and runs the sign-off early checks of both levels.
 | `make tile-eco`, `make top-eco` | the ECO stage on a level's routed database (slew, hold and setup repair, incremental route), written as the `eco` variant that sign-off and the views read |
 | `make scan-sim` | scan shift through every chain of both final netlists |
 | `make flat-clock`, `make tile-clock` | clock insertion and skew of both levels flat, or of the tile alone |
-| `make images`, `make images-final` | layout pictures of both levels, placed or routed |
+| `make images`, `make images-final`, `make images-clock` | layout pictures of both levels, placed or routed, and the top's routed clock nets |
 | `make signoff` | both levels to GDS and the sign-off runs |
 
 The stages of both levels are redone when the content of their inputs
@@ -138,33 +146,37 @@ the databases before a full run.
 ## Open items
 
 - Neither level is signed off, so release 1.0 is not named.
-- The tile's clock check fails on 10 of 3,811 clock pins, at 64.7 ps of
-  slew at TT against 60 (T11). The leaf nets' slew comes from their wire,
-  so the ECO stage split the four worst nets with a copy of their buffer,
-  first among the far sinks and then beside the buffer; both made it worse
-  (87.4 and 115.1 ps at SS against 71.8) and the split was taken out.
-  Smaller clusters in the tile's tree were not tried.
+- The tile's clock check fails on one of 3,811 clock pins,
+  `u_outbuf/out_valid` at 74.1 ps of slew at TT against 60 (T12). Three
+  attempts missed it: two ECO splits of the leaf nets (T11), leaf clusters
+  of at most 12 sinks within 25 um (T12, which cleared nine of T11's ten
+  pins), and a copy of the leaf buffer beside sinks more than 50 um from
+  it (T13, whose ECO route stopped at 151 violations). The tree builder
+  puts the tile's eleven ungated flops on two leaves regardless of the
+  cluster limits, and `out_valid` sits 62 um from its leaf buffer.
 - The tile's tree misses its budget of 200 ps insertion and 30 ps spread at
   SS. Three trees were routed: a scripted tree sized on estimates (T7,
   168.3 ps spread), the scripted tree with strength floors and a slew cap
   (T8, 99.9 ps, with 143 ps of leaf clock slew at TT, which fails
   sign-off), and the tree builder's own tree from the center pin (T10,
-  258.8 ps and 58.3 ps). The cause is placement: each register-file
+  258.8 ps and 58.3 ps; with the smaller leaf clusters of T12, 257.5 ps
+  and 71.2 ps). The cause is placement: each register-file
   entry's flops lie over about 30 by 60 um. Compact per-entry placement
   regions were not tried.
-- The top's first global route on the tile's center clock pin (P8) stops
-  on 1,345 overflow, every one on the eight column feeds into the tiles'
-  pins, which the router gives no capacity. Letting the router finish
-  with the congestion and replacing the feeds' guides failed in the flow's
-  later incremental routes. A one-track pin with a fitted routing grid, or
-  the side-edge pin of review row C4, needs the tile hardened again.
-- The top's sign-off figures in the table are still those of P4 (stock
-  tree): timing, clocks, electrical and IR drop are unmeasured on the
-  revised tree, and so are the flat clock targets and the SRAM input hold
-  after routing.
-- Before the tree's timing repair, `m_out_tready` into the merge's cloned
-  clock-gate enables missed setup by 82 ps at SS (P7 trial); it has no
-  balanced buffer tree of its own.
+- The top's clock tree misses its window measured flat on P9: 611.9 ps
+  insertion and 145.9 ps spread at SS, 91.1 ps at FF, and the SRAM leads
+  of 6.6 to 67.6 ps lie outside 30 to 50 ps. Inside each band, gate
+  stand-ins with one to three flops reach their flops about 60 ps before
+  ICGx5 gates with 16 to 21 flops; a sizing trial with delay cells as
+  stand-ins gained 4 ps and was not kept (record P9).
+- `m_out_tready` into the merge's cloned clock-gate enables misses setup
+  by 94.3 ps at SS (P9 sign-off, 14 cells deep). Review row R5 gives the
+  fix (a hold mux into the output flops, an RTL change), not made.
+- The top's ECO stage, which repairs hold (-29.5 ps at FF, 106 endpoints)
+  and slew (174 pins at SS), has not run on P9, and its DRC deck and
+  gate-level simulation were not run. Detailed routing left six Rect
+  Only markers on `clk` beside the clock port, where the port's wire
+  meets the root buffer's wider wire.
 - The top's hand-off views (`make handoff`) have not been built from a
   routed top of the revised tree; the tile's part was built and read back.
 - `scan_en` is untimed in both sign-off modes, which hold it by case
