@@ -117,12 +117,47 @@ groups' spread went from 119 to 115 ps at SS (480.2-599.2 against
 to three flops are 60 ps faster from their branch than ICGx5 gates with
 16 to 21 flops each. The change was not kept.
 
+The rest of the run:
+
+::
+
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        3 of 3 items passed       (293.38 mW)
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row cbr_top:clocks:*: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/VDD: nothing fails under the pending row cbr_top:ir:drop/VDD: remove the row
+    FAIL  routing      5 of 7 items passed
+            fail rules/Rect_Only/M5: 3 in .../routing/violations.txt: clk at 364.806 363.676 um, ...
+            fail rules/Rect_Only/M7: 3 in .../routing/violations.txt: clk at 365.128 364.740 um, ...
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL cbr_top (not signed off): 14 passed; failed: equiv, rtl, routing, ir, clocks, goals; open: slack, electrical, levels
+
+The clock check passes: the port registers' spread and the clock pin slew
+at TT are within their limits as sign-off times them, through the tiles'
+views. IR drop is 1.15% on VDD (8.04 mV at 236.1, 202.6 um) and 1.52% on
+VSS, against 5.40% in P4. The equivalence, RTL, clock and IR failures are
+only the pending rows that no longer fail, which were removed. The goals
+check errs because the bench was left out of this run.
+
+Flat clock timing (``make flat-clock`` with the base netlist and SPEF of
+P9 and the tile's T12 views):
+
+::
+
+    corner    insertion     spread    derated port group   lead min   lead max    sinks
+    slow          611.9      145.9      189.0      106.9        6.6       67.6    67681
+    fast          404.4       91.1      119.0       67.9        5.2       43.0    67681
+
+P4 read 882.9 ps of insertion and 414.8 ps of spread at SS.
+
 Open
 ----
 
-The remaining results of this run (clocks, IR drop, routing, LVS, the
-level check) are in the section below. ``m_out_tready`` into the merge's
-gate enables needs the RTL change of review row R5 (a hold mux into the
-output flops) or a buffer tree of its own, and the tree's leaf spread
-needs the gate level balanced by load. The top's ECO stage would repair
-the hold and slew misses. It was not run on P9.
+``m_out_tready`` into the merge's gate enables needs the RTL change of
+review row R5 (a hold mux into the output flops) or a buffer tree of its
+own, and the tree's leaf spread needs the gate level balanced by load. The
+six Rect Only markers at the clock port were not repaired. The top's ECO
+stage, which repairs the hold and slew misses, was started on P9 after this
+run; the sign-off figures above are from before it.
