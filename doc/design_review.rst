@@ -203,9 +203,11 @@ layout checks are in the run records.
        fallback only, with alternate columns mirrored. One tile height,
        93.42 um.
      - floorplan check (pin position, layer and strap clearance,
-       orientation); flat timing per tile instance. Open: in run P8 the
-       global router gave the center pins' feeds no capacity and stopped
-       on 1,345 overflow, every one on these feeds
+       orientation); flat timing per tile instance. In run P8 the global
+       router stopped on 1,345 overflow on these feeds, because it copies
+       the tile's M6 obstructions onto the highest routing layer, M7. The
+       top now routes globally to M8 at no capacity, and P9 routed the
+       feeds down M7 onto the pins with no overflow
    * - C5
      - SRAM input hold at FF. The 30 ps minimum lead at SS is made of cell
        delay, so it is about 20 ps at FF. Slack is lead 20 + clock-to-output 25
