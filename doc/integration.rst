@@ -176,8 +176,10 @@ specification, section "Clock structure"). Count the block's insertion
 from the ``clk`` pin.
 
 The figures below are read by ``make flat-clock``, with both levels flat,
-extracted parasitics and no derate. The clock structure has changed since
-the last routed build, so no current figure exists yet.
+extracted parasitics and no derate, on run P9, the first routed build of
+the current clock structure. P9 is not signed off and its ECO stage had
+not run, so the figures show where the block stands, not what it
+guarantees.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -188,24 +190,24 @@ the last routed build, so no current figure exists yet.
      - Run
    * - insertion to the latest sink of both levels, SS
      - 595 ps
-     - to be measured on the signed-off build
-     -
+     - 611.9 ps
+     - P9
    * - insertion to the latest sink of both levels, FF
      - none
-     - to be measured on the signed-off build
-     -
+     - 404.4 ps
+     - P9
    * - spread over every sink of both levels, SS
      - 60 ps (100 ps with the derate)
-     - to be measured on the signed-off build
-     -
+     - 145.9 ps (189.0 ps with the derate)
+     - P9
    * - spread over every sink of both levels, FF
      - 70 ps (100 ps with the derate)
-     - to be measured on the signed-off build
-     -
+     - 91.1 ps (119.0 ps with the derate)
+     - P9
    * - spread over the port registers, every corner
      - 44 ps
-     - to be measured on the signed-off build
-     -
+     - 106.9 ps at SS, 67.9 ps at FF
+     - P9
 
 The timing views carry the block's insertion in their arcs, because they
 are written with a propagated clock and no source latency. A chip-level
