@@ -159,5 +159,18 @@ Open
 review row R5 (a hold mux into the output flops) or a buffer tree of its
 own, and the tree's leaf spread needs the gate level balanced by load. The
 six Rect Only markers at the clock port were not repaired. The top's ECO
-stage, which repairs the hold and slew misses, was started on P9 after this
-run; the sign-off figures above are from before it.
+stage (6 threads) was started on P9 after this run and stopped in its
+setup repair, after about 35 minutes at -106.6 ps over 76 endpoints on
+``m_out_tready`` paths:
+
+::
+
+    eco: before, setup at slow worst -93.8 ps, total -2851.2 ps over 72 endpoints
+    eco: before, hold at fast worst -28.6 ps over 106 endpoints
+    eco: before, 174 slew and 0 capacitance violations
+    [ERROR GRT-0013] Net u_merge/net27077 is not present in FastRouteCore structures when trying to merge with net u_merge/net17839
+
+The repair removes and adds buffers on the loaded global routes, and the
+router lost one of the nets it merged. The hold and slew repairs, which
+come after it in the script, did not run, and the figures above are the
+top's latest.

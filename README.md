@@ -20,8 +20,8 @@ against 60. The top (P9) is routed on the revised clock tree and the
 tiles' center clock pins. Its partial sign-off run passes the clock check,
 IR drop (1.15% against 2.5%), equivalence and LVS, and misses setup by
 94.3 ps at SS on `m_out_tready` into the merge's clock-gate enables, hold
-by 29.5 ps at FF and the slew limit on 174 pins; the top's ECO stage was
-not run on it. The open items below give each miss with its figure.
+by 29.5 ps at FF and the slew limit on 174 pins; the top's ECO stage
+stopped on a router error before its hold and slew repairs. The open items below give each miss with its figure.
 
 **RTL freeze** is at commit eb40037. Three changes followed it, each for a
 sign-off result or a review case (9f1d323):
@@ -173,8 +173,10 @@ the databases before a full run.
   by 94.3 ps at SS (P9 sign-off, 14 cells deep). Review row R5 gives the
   fix (a hold mux into the output flops, an RTL change), not made.
 - The top's ECO stage, which repairs hold (-29.5 ps at FF, 106 endpoints)
-  and slew (174 pins at SS), has not run on P9, and its DRC deck and
-  gate-level simulation were not run. Detailed routing left six Rect
+  and slew (174 pins at SS), stopped on P9 in its setup repair on
+  `m_out_tready` with GRT-0013 (a net lost by the router when a buffer
+  was removed), so its hold and slew repairs did not run. The top's DRC
+  deck and gate-level simulation were not run. Detailed routing left six Rect
   Only markers on `clk` beside the clock port, where the port's wire
   meets the root buffer's wider wire.
 - The top's hand-off views (`make handoff`) have not been built from a
