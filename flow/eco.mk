@@ -8,35 +8,40 @@ ECO_VARIANT := eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_CORES ?= 4
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_SETUP_REPAIR ?= 1
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)
 
 # The top runs in its own build folder unless told otherwise
 TOP_WORK ?= $(TOP_BUILD)
 
 .PHONY: tile-eco top-eco
 
-# $(call eco_stamp,MODE,WORK_HOME,DESIGN,BASE_VARIANT)
+# The tile's own edit: a buffer beside each clock sink far from its leaf
+TILE_ECO_EDIT := $(ECO_ROOT)/flow/tile/eco_clock.tcl
+
+# $(call eco_stamp,MODE,WORK_HOME,DESIGN,BASE_VARIANT,EDIT_SCRIPT)
 eco_stamp = python3 $(ECO_ROOT)/flow/common/eco_stamp.py $(1) \
 	--base $(2)/results/asap7/$(3)/$(4) --results $(2)/results/asap7/$(3)/$(ECO_VARIANT) \
-	--stamps $(2)/stamps/$(ECO_VARIANT) --script $(ECO_SCRIPT) $(ECO_SETTINGS)
+	--stamps $(2)/stamps/$(ECO_VARIANT) --script $(ECO_SCRIPT) $(if $(5),--extra $(5)) $(ECO_SETTINGS)
 
 # Run the ECO, then the flow's final report and GDS on its database
 # The flow copies 6_final.sdc from 5_route.sdc, which the ECO variant does
 # not have, so it is copied from the ECO's own SDC.
-# $(call eco_run,CONFIG,WORK_HOME,DESIGN,BASE_VARIANT,ARGS)
+# $(call eco_run,CONFIG,WORK_HOME,DESIGN,BASE_VARIANT,ARGS,EDIT_SCRIPT)
 eco_run = \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(5) $(ECO_SETTINGS) ECO_BASE_VARIANT=$(4) \
-		run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco) && \
+		$(if $(6),ECO_EDIT_TCL=$(6)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco) && \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(5) do-6_report do-gds) && \
 	cp $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.sdc && \
-	$(call eco_stamp,record,$(2),$(3),$(4))
+	$(call eco_stamp,record,$(2),$(3),$(4),$(6))
 
 # Redo the ECO when the base results, the script or the margins change
 # A check that finds the stage current exits 0, one that finds it out of
 # date exits 3, and any other status is an error.
 tile-eco:
-	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TILE_WORK),cbr_tile,$(TILE_VARIANT)) || \
-	{ [ $$? = 3 ] && $(call eco_run,$(TILE_CONFIG),$(TILE_WORK),cbr_tile,$(TILE_VARIANT),NUM_CORES=$(ECO_CORES)); }
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TILE_WORK),cbr_tile,$(TILE_VARIANT),$(TILE_ECO_EDIT)) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TILE_CONFIG),$(TILE_WORK),cbr_tile,$(TILE_VARIANT),NUM_CORES=$(ECO_CORES),$(TILE_ECO_EDIT)); }
 
 top-eco:
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base) || \

@@ -121,8 +121,9 @@ foreach corner $::env(CORNERS) {
 }
 set before [measure before]
 
-# Write the base unchanged when nothing violates
-if {[violations $before] == 0} {
+# Write the base unchanged when nothing violates and the level has no edit
+set edit_script [expr {[env_var_exists_and_non_empty ECO_EDIT_TCL] ? $::env(ECO_EDIT_TCL) : ""}]
+if {[violations $before] == 0 && $edit_script eq ""} {
     puts "eco: nothing violates, writing the base database unchanged"
     log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
     log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -169,6 +170,14 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src detailed_routing
 
+# Apply the level's own edit, which the legalization and routing below
+# treat like the repairs' new cells. It comes after the routes are loaded,
+# because the router holds no route for a net that the edit creates.
+if {$edit_script ne ""} {
+    source $edit_script
+    puts "eco: [file tail $edit_script] made $::eco_edits edits"
+}
+
 # Repair slew and capacitance, then setup, then hold
 # Hold repair keeps each path's setup slack above its margin, while setup
 # repair does not guard hold, so hold comes last.
@@ -177,7 +186,15 @@ append_env_var design_args SLEW_MARGIN -slew_margin 1
 append_env_var design_args CAP_MARGIN -cap_margin 1
 append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 log_cmd repair_design {*}$design_args -verbose
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+# Setup repair removes no buffers: on the top (run P9) a removed buffer left a
+# net that the incremental global router no longer held (GRT-0013), which
+# stopped the stage before its hold repair. ECO_SETUP_REPAIR 0 leaves setup
+# to the base, for a miss that the ECO cannot repair.
+if {![env_var_exists_and_non_empty ECO_SETUP_REPAIR] || $::env(ECO_SETUP_REPAIR)} {
+    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+} else {
+    puts "eco: setup repair left out (ECO_SETUP_REPAIR 0)"
+}
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Count new and resized cells

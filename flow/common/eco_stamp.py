@@ -46,6 +46,10 @@ def current_entries(options):
     if not options.script.is_file():
         raise StampError(f"{options.script} does not exist")
     entries[f"script/{options.script.name}"] = digest_file(options.script)
+    for extra in options.extra:
+        if not extra.is_file():
+            raise StampError(f"{extra} does not exist")
+        entries[f"script/{extra.name}"] = digest_file(extra)
     for setting in options.settings:
         name, separator, value = setting.partition("=")
         if not separator or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
@@ -133,6 +137,8 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="results folder of the ECO variant")
     parser.add_argument("--stamps", type=Path, required=True, help="stamp folder of the ECO variant")
     parser.add_argument("--script", type=Path, required=True, help="the ECO script")
+    parser.add_argument("--extra", type=Path, action="append", default=[],
+                        help="a script that the ECO sources, such as the level's edit")
     parser.add_argument("settings", nargs="*", metavar="VAR=VALUE", help="settings that the ECO reads")
     options = parser.parse_intermixed_args()
     try:

@@ -199,7 +199,9 @@ set root [clock_buffer clk_root BUFx16f_ASAP7_75t_L $center_x $port_y [list $tru
 $root connect $clock_net
 
 # Route the trunk with double width and spacing
-set trunk_nets [list [$clock_net getName] clk_root_net clk_center_net]
+# The port net keeps the default rule: its pin is one M7 track wide, and a
+# double-width wire landing on it breaks the rectangles-only rule (run P9).
+set trunk_nets [list clk_root_net clk_center_net]
 for {set step 1} {$step <= $steps} {incr step} {
     lappend trunk_nets clk_trunk_${step}_net
 }
