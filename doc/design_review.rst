@@ -67,10 +67,17 @@ layout checks are in the run records.
      - A register on ``m_out_tready`` feeding one output register lost a
        beat for ``tready`` 1, 0, 1, 0 and sent one twice for 0, 1, 1.
      - high
-     - ``m_out_tready`` drives the clock-gate enables of the output register
-       and the FIFO pop directly, within its 355 ps budget.
+     - ``m_out_tready`` stays unregistered. It first drove the clock-gate
+       enables of the output register and the FIFO; a gate's clock leads
+       its flops by the gate's delay, and sign-off setup missed by 94.3 ps
+       at SS on that path (P9). Since P10 it selects a hold mux in front of
+       the output register and ``m_out_tlast`` and steers the FIFO
+       pointers, all flops clocked with the port registers; the body
+       entries are written at every beat and no gate enable reads the port.
      - bench ``tready`` (patterns 1010, 0110, long stalls, random) and
-       ``stress``; sign-off timing of the ``tready`` path
+       ``stress``; the bench's idle-output check (``m_out_tdata`` holds
+       while ``m_out_tvalid`` is 0, fails on the RTL before P10); sign-off
+       timing of the ``tready`` path
    * - R6
      - A lockup latch in front of ``scan_out`` launched half a cycle late
        and missed the shift budget by about 150 ps, and ``scan_out``
@@ -262,9 +269,15 @@ layout checks are in the run records.
        Time the 96 gate enables as ordinary input paths against the gate's
        early clock and drop the fallback. If the sign-off check lists the
        gates as port registers, restate the target as gate clock pin =
-       L_port − d_ICG and check that offset per gate.
+       L_port − d_ICG and check that offset per gate. Outcome: the
+       "about +200 ps" did not hold on the routed top, where the enables
+       missed setup by 94.3 ps at SS (P9: 14 cells from the port across
+       the merge band, against a gate clock 140 ps ahead of the port
+       registers). P10 takes the hold mux of row R5 with about 480 mux
+       selects, not 2,900, because the body entries are written at every
+       beat and keep their gates.
      - sign-off clocks check (port group spread per corner), flat timing
-       script at SS (m_out_tready to gate enables)
+       script at SS (m_out_tready to gate enables); sign-off setup of P10
    * - C8
      - The row channel holds only the H-tree and the 8 column buffers, so it
        has no leaf tap. The lockup latch of a south tile chain is placed at

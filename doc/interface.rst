@@ -112,9 +112,9 @@ Every input port is driven by ``BUFx4_ASAP7_75t_R``, and every output port
 drives 5 fF. In the scan shift mode, at a 5.0 ns period, every port has 40%
 of the period outside the block. Every stream data and ``tvalid`` input
 goes straight to a register, and every ``tready`` and ``m_out`` output comes
-from one, except that ``m_out_tready`` drives the clock-gate enables of the
-output register and the output FIFO directly, and that bits 31:30 of every
-32-bit ``m_out_tdata`` word are tied to 0.
+from one, except that ``m_out_tready`` selects the hold mux in front of the
+output register and steers the output FIFO's pointers directly, and that
+bits 31:30 of every 32-bit ``m_out_tdata`` word are tied to 0.
 
 Input streams
 -------------
@@ -149,7 +149,10 @@ The output stream follows AXI4-Stream. Once ``m_out_tvalid`` is high,
 ``m_out_tready`` is high. Beats leave in row order, one for each row of
 every frame, and ``m_out_tlast`` marks the last row of each strip. From R0
 on (see Reset), ``m_out_tlast`` is 0 in every cycle in which ``m_out_tvalid``
-is 0, so it is never unknown after reset. The receiver may hold ``m_out_tready`` low for any time, and the block then
+is 0, so it is never unknown after reset. At every edge from R4 on,
+``m_out_tdata`` keeps its value while ``m_out_tvalid`` stays 0: after the
+last beat it keeps that beat, and it changes only with the next one. The
+receiver may hold ``m_out_tready`` low for any time, and the block then
 stops taking input rows once its output FIFO and its pipeline are full.
 
 With all inputs valid and ``m_out_tready`` high, the first output beat of a

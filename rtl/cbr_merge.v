@@ -27,6 +27,7 @@ module cbr_merge (
     wire body_empty;
     wire to_body;
     wire from_body;
+    wire head_load;
 
     // Merge each lane from the tile whose quad is missing
     // A lane is two color words of 30 bits; bits 31:30 of every output word
@@ -47,11 +48,17 @@ module cbr_merge (
     assign body_empty = (count == 3'd0);
     assign to_body = beat & (~body_empty | hold);
     assign from_body = ~body_empty & ~hold;
+    assign head_load = beat | ~body_empty;
 
     // Body entries and output register, one clock gate for each entry and
     // each output word, so that every gate clocks 30 flops of one word
-    // m_out_tready goes to the gates unregistered, so a beat is never lost or
-    // repeated whatever the pattern of tready.
+    // m_out_tready reaches no gate enable: it selects a hold mux in front of
+    // the output register and m_out_tlast, and steers the FIFO pointers, all
+    // flops clocked with the port registers. A gate's clock leads its flops
+    // by the gate's delay, which left no room for the port's input delay
+    // (sign-off setup -94.3 ps at SS, m_out_tready into the entry gates).
+    // m_out_tready stays unregistered, so a beat is never lost or repeated
+    // whatever the pattern of tready.
     genvar word;
     genvar index;
 
@@ -63,13 +70,17 @@ module cbr_merge (
             reg  [29:0] head;
             wire head_clk;
 
+            // Every beat is written into the entry at the write pointer,
+            // which is free, and the pointer moves only when the beat stays
+            // in the body. A beat that goes straight to the head leaves a
+            // copy in the free entry, which the next beat overwrites.
             for (index = 0; index < 5; index = index + 1) begin : entries
                 wire entry_clk;
                 reg [29:0] data;
 
                 cbr_clock_gate u_entry_gate (
                     .clk         (clk),
-                    .enable      ((to_body & (write_pointer == index)) | ~lane_rst_n),
+                    .enable      ((beat & (write_pointer == index)) | ~lane_rst_n),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
@@ -92,16 +103,17 @@ module cbr_merge (
                                (read_pointer == 3'd3) ? entries[3].data :
                                                         entries[4].data;
 
-            // Output register, clocked whenever the port does not hold a beat
+            // Output register, clocked whenever there is a beat to load, and
+            // held by the mux while the port holds a beat
             cbr_clock_gate u_head_gate (
                 .clk         (clk),
-                .enable      (~hold | ~lane_rst_n),
+                .enable      (head_load | ~lane_rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (head_clk)
             );
 
             always @(posedge head_clk)
-                head <= body_empty ? word_in : body_head;
+                head <= hold ? head : body_empty ? word_in : body_head;
 
             if (word == 0) begin : with_last
                 wire body_last = (read_pointer == 3'd0) ? entries[0].with_last.last :
@@ -111,9 +123,11 @@ module cbr_merge (
                                                           entries[4].with_last.last;
 
                 // Load tlast only with a beat, because the tiles' end-of-strip
-                // flags are unknown for the first cycles after reset
-                always @(posedge head_clk)
-                    m_out_tlast <= body_empty ? (incoming_last & beat) : body_last;
+                // flags are unknown for the first cycles after reset. tlast
+                // is clocked every cycle, so that it is 0 whenever
+                // m_out_tvalid is 0.
+                always @(posedge clk)
+                    m_out_tlast <= hold ? m_out_tlast : body_empty ? (incoming_last & beat) : body_last;
             end
 
             assign m_out_tdata[32*word+31:32*word] = {2'b00, head};

@@ -125,6 +125,7 @@ module cbr_tb;
   logic reset_seen = 1'b0;
   logic reset_q1 = 1'b0;
   logic reset_q2 = 1'b0;
+  logic [2:0] since_reset = '0;
 
   assign s_col_tvalid = in_valid[0];
   assign s_col_tdata = in_beat[0][511:0];
@@ -282,6 +283,8 @@ module cbr_tb;
     reset_q1 <= !rst_n;
     reset_q2 <= reset_q1;
     if (!rst_n) reset_seen <= 1'b1;
+    if (!rst_n) since_reset <= '0;
+    else if (since_reset != 3'd7) since_reset <= since_reset + 3'd1;
     if (reset_q1 || reset_q2) begin
       if (s_col_tready || s_his_tready || s_ids_tready)
         fail($sformatf("s_*_tready high in reset (col %b, his %b, ids %b)",
@@ -315,6 +318,13 @@ module cbr_tb;
       if (out_stalled && m_out_tvalid &&
           (m_out_tdata !== out_held_data || m_out_tlast !== out_held_last))
         fail("m_out_tdata or m_out_tlast changed while stalled");
+
+      // Idle output: tlast is 0, and once the reset pipeline has ended
+      // (edge R4 on), tdata keeps its value while tvalid is low
+      if (!m_out_tvalid && m_out_tlast !== 1'b0)
+        fail("m_out_tlast high while m_out_tvalid is low");
+      if (!m_out_tvalid && since_reset >= 3'd5 && m_out_tdata !== out_held_data)
+        fail("m_out_tdata changed while m_out_tvalid is low");
 
       // Compare every transferred beat
       if (m_out_tvalid && m_out_tready && !failed) begin

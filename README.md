@@ -23,17 +23,22 @@ IR drop (1.15% against 2.5%), equivalence and LVS, and misses setup by
 by 29.5 ps at FF and the slew limit on 174 pins; the top's ECO stage
 stopped on a router error before its hold and slew repairs. The open items below give each miss with its figure.
 
-**RTL freeze** is at commit eb40037. Three changes followed it, each for a
-sign-off result or a review case (9f1d323):
+**RTL freeze** is at commit eb40037. Four changes followed it, each for a
+sign-off result or a review case (the first three in 9f1d323):
 
 | Change | Reason |
 |---|---|
 | The reset pipeline ends in one register per region (30 copies, kept apart through synthesis), with the same number of stages | sign-off setup, -293 ps at SS from `u_reset/rst_n_core` into a merge clock-gate enable (P4) |
 | Each tile's `scan_in` is gated with `scan_en` in the top's RTL | sign-off equivalence and rtl, 16 macro inputs differ once the chains are stitched (P4) |
 | Color bits 31:30 are dropped at the tile's boundary and `m_out_tdata` bits 31:30 of each word are driven with 0 at the top | no register may hold a constant; the interface already gives these bits as 0 |
+| `m_out_tready` selects a hold mux in front of the output register and `m_out_tlast` instead of driving clock-gate enables; the merge's body entries are written at every beat (review row R5) | sign-off setup, -94.3 ps at SS from `m_out_tready` into the merge's entry gate enables, whose clock leads the port registers by 140 ps (P9) |
 
 After them the bench, mutants, coverage, the tile unit tests and the reset
-simulations ran again and passed (figures below).
+simulations ran again and passed (figures below). After the fourth, the
+bench (11 runs, with a new check that `m_out_tdata` holds while
+`m_out_tvalid` is 0, which fails on the RTL before it), sign-off's bench,
+mutants and coverage, `make reset-x`, `make reset-random`, `make top-smoke`
+and both mutant proofs ran again and passed.
 
 ## Targets and measured results
 
