@@ -239,6 +239,17 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 151 after the ECO's route
      - far-sink leaf copy; not signed off, step taken out
      - t12_t13_tile_tree
+   * - T14
+     - tile
+     - acc2f14 (ECO stage), T12 base
+     - ECO and sign-off
+     - +24.7 (sign-off)
+     - 0
+     - +4.25 (sign-off, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (27 checks); clock pin slew 54.3 ps at TT; far clock sink buffered at the ECO stage
+     - t14_tile_signoff
    * - P9
      - top
      - e844e0e

@@ -12,16 +12,15 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 `fakeram7_64x256` strip-buffer SRAMs and 16 placements of one hardened tile,
 `cbr_tile`.
 
-**Status: not signed off.** Neither level has reached `SIGNOFF PASS`.
-The tile (T12) passes 27 checks, timing (+25.5 ps setup at SS, +11.6 ps
-hold at FF), electrical, DRC, LVS and IR drop among them, and fails only
-the clock check, on one of its 3,811 clock pins at 74.1 ps of slew at TT
-against 60. The top (P9) is routed on the revised clock tree and the
-tiles' center clock pins. Its partial sign-off run passes the clock check,
-IR drop (1.15% against 2.5%), equivalence and LVS, and misses setup by
-94.3 ps at SS on `m_out_tready` into the merge's clock-gate enables, hold
-by 29.5 ps at FF and the slew limit on 174 pins; the top's ECO stage
-stopped on a router error before its hold and slew repairs. The open items below give each miss with its figure.
+**Status: the tile is signed off, the top is not.** `cbr_tile` (T14)
+reaches `SIGNOFF PASS` with 27 checks: +24.7 ps setup at SS, +4.25 ps hold
+at FF, clock pin slew 54.3 ps at TT against 60, IR drop 0.28%. The top
+(P9) is routed on the revised clock tree and the tiles' center clock pins.
+Its partial sign-off run passes the clock check, IR drop (1.15% against
+2.5%), equivalence and LVS, and misses setup by 94.3 ps at SS on
+`m_out_tready` into the merge's clock-gate enables, hold by 29.5 ps at FF
+and the slew limit on 174 pins. The open items below give each miss with
+its figure.
 
 **RTL freeze** is at commit eb40037. Four changes followed it, each for a
 sign-off result or a review case (the first three in 9f1d323):
@@ -50,13 +49,14 @@ and both mutant proofs ran again and passed.
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs | `make reset-x`, `make reset-random` at 8560d0d |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
-| Tile timing | met at every corner | +25.5 ps setup at SS, +11.6 ps hold at FF (sign-off) | T12 at e844e0e |
-| Tile clock | 200 ps insertion, 30 ps skew at SS | 257.5 ps, 71.2 ps spread at SS; 162.6 ps, 52.1 ps at FF (extracted, no derate) | `make tile-clock` on T12 |
-| Tile clock slew | at most 60 ps at TT | 74.1 ps, 1 of 3,811 pins over (sign-off clocks) | T12 sign-off |
-| Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 16 cells to the routed tile | T12 |
-| Tile utilization | 52% | 52% at the floorplan; cell area 3,692.8 um2 of a 6,741.6 um2 core routed | T12 sign-off |
-| Tile IR drop | 0.5% | 0.28% (1.96 mV) | T12 sign-off |
-| Tile power | | 11.30 mW on the bench workload | T12 sign-off |
+| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T14 at acc2f14 (sign-off with `--record`) |
+| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.7 ps setup at SS, +4.25 ps hold at FF (sign-off): the hold aim is missed by 1.75 ps | T14 |
+| Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.7 ps spread at SS; 167.2 ps, 56.1 ps at FF (extracted, no derate) | `make tile-clock` on T14 |
+| Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over (sign-off clocks) | T14 sign-off |
+| Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 17 cells to the routed tile | T14 |
+| Tile utilization | 52% | 52% at the floorplan; cell area 3,693.0 um2 of a 6,741.6 um2 core routed | T14 sign-off |
+| Tile IR drop | 0.5% | 0.28% | T14 sign-off |
+| Tile power | | 11.30 mW on the bench workload | T14 sign-off |
 | Top timing, func mode | met at every corner | -94.3 ps setup at SS (73 endpoints), -29.5 ps hold at FF (106 endpoints), before the ECO stage | P9 sign-off (partial) |
 | Top routed | no violation | global route without overflow; detailed route left 6 Rect Only markers on `clk` at the port; LVS passes, DRC not run | P9 |
 | Clock insertion | at most 595 ps at SS | 611.9 ps at SS, 404.4 ps at FF (P4: 882.9 ps) | `make flat-clock` on P9 |
@@ -80,7 +80,7 @@ above the result pins.
 The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
 outputs on the south edge. Below are the routed top (P9, before its ECO
 stage), its routed clock nets alone, its VDD drop map from the P9
-sign-off run, and the routed tile (T12). The eight M7 feeds come down the
+sign-off run, and the routed tile (T14). The eight M7 feeds come down the
 middle of each tile column onto the tiles' center clock pins.
 
 ![cbr_top routed](doc/images/cbr_top_final.png)
@@ -151,26 +151,28 @@ the databases before a full run.
 ## Open items
 
 - Neither level is signed off, so release 1.0 is not named.
-- The tile's clock check fails on one of 3,811 clock pins,
-  `u_outbuf/out_valid` at 74.1 ps of slew at TT against 60 (T12). Three
-  attempts missed it: two ECO splits of the leaf nets (T11), leaf clusters
-  of at most 12 sinks within 25 um (T12, which cleared nine of T11's ten
-  pins), and a copy of the leaf buffer beside sinks more than 50 um from
-  it (T13, whose ECO route stopped at 151 violations). The tree builder
-  puts the tile's eleven ungated flops on two leaves regardless of the
-  cluster limits, and `out_valid` sits 62 um from its leaf buffer.
+- The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
+  kept for flat timing at the top. The buffer that T14's ECO added for
+  `u_outbuf/out_valid`'s clock loads the ungated flops' clock net; a second
+  ECO round on the routed tile, with its extracted wires, was not run.
 - The tile's tree misses its budget of 200 ps insertion and 30 ps spread at
   SS. Three trees were routed: a scripted tree sized on estimates (T7,
   168.3 ps spread), the scripted tree with strength floors and a slew cap
   (T8, 99.9 ps, with 143 ps of leaf clock slew at TT, which fails
   sign-off), and the tree builder's own tree from the center pin (T10,
   258.8 ps and 58.3 ps; with the smaller leaf clusters of T12, 257.5 ps
-  and 71.2 ps). The cause is placement: each register-file
+  and 71.2 ps; T14, signed off, 263.7 ps and 76.7 ps). The cause is placement: each register-file
   entry's flops lie over about 30 by 60 um. Compact per-entry placement
   regions were not tried.
 - The top's clock tree misses its window measured flat on P9: 611.9 ps
   insertion and 145.9 ps spread at SS, 91.1 ps at FF, and the SRAM leads
-  of 6.6 to 67.6 ps lie outside 30 to 50 ps. Inside each band, gate
+  of 6.6 to 67.6 ps lie outside 30 to 50 ps. Read by group from P9's
+  arrivals (`build/flat_clock/p9`): the SRAM clock pins, led on purpose,
+  span 466.0 to 511.4 ps; the top's own flops 499.5 to 579.5 ps; each
+  tile's flops span 71 ps inside it (528.8 to 600.1 ps in `u_tile_0`), so
+  the tile's own tree alone exceeds the 60 ps window; and the tile columns
+  arrive 18.5 ps apart (medians 560.9 ps in tiles 14 and 15, 579.4 ps in
+  tiles 4 and 5), which with the tile's insertion sets the 611.9 ps. Inside each band, gate
   stand-ins with one to three flops reach their flops about 60 ps before
   ICGx5 gates with 16 to 21 flops; a sizing trial with delay cells as
   stand-ins gained 4 ps and was not kept (record P9).
