@@ -3,18 +3,41 @@
 # Stop signals at M7, which leaves M8 and M9 to the supply
 set_routing_layers -signal M2-M7
 
-# Route the clock port net with the default rule
-# The pin is one M7 track wide, and a wire of the trunk's double width
-# landing on it leaves a notched shape that breaks the rectangles-only rule
-# (6 Rect Only markers on clk at the port in run P9). pre_cts.tcl no longer
-# assigns the rule to this net; a database built before that still carries
-# it, so the rule is taken off here and any wire of the net is removed, which
-# the ECO's detailed route then draws again.
-set port_net [[ord::get_db_block] findNet clk]
-if {$port_net ne "NULL" && [$port_net getNonDefaultRule] ne "NULL"} {
-    $port_net setNonDefaultRule NULL
-    if {[$port_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$port_net getWire]
+# Keep the default width on every net
+# A non-default rule of twice the minimum width breaks the kit's rule that a
+# width may not be an even multiple of the minimum (M4.W.3 and M5.W.3 at the
+# clock center in run P9), and on the clock port net it left a notched shape
+# at the one-track pin (6 Rect Only markers in P9). pre_cts.tcl now gives
+# the trunk double spacing only and the port net no rule. A database built
+# before that still carries the wide rule, so it is taken off here and the
+# net's wires are removed, which the ECO's detailed route then draws again.
+proc wide_rule {rule} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            continue
+        }
+        set ratio [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+        if {abs($ratio - round($ratio)) < 1e-6 && round($ratio) % 2 == 0} {
+            return 1
+        }
     }
-    puts "droute.tcl: non-default rule and wires taken off the clock port net"
+    return 0
 }
+set wide_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || ![wide_rule $rule]} {
+        continue
+    }
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "droute.tcl: [$net getName] routed with the default rule instead of [$rule getName]"
+    incr wide_nets
+}
+puts "droute.tcl: $wide_nets nets taken off a double-width rule"

@@ -198,14 +198,17 @@ for {set step $steps} {$step >= 1} {incr step -1} {
 set root [clock_buffer clk_root BUFx16f_ASAP7_75t_L $center_x $port_y [list $trunk]]
 $root connect $clock_net
 
-# Route the trunk with double width and spacing
+# Route the trunk with double spacing
+# The wires keep the default width: a wire twice the minimum width breaks
+# the kit's M4.W.3 and M5.W.3 rules (a width may not be an even multiple of
+# the minimum), which sign-off's deck found at the clock center in run P9.
 # The port net keeps the default rule: its pin is one M7 track wide, and a
-# double-width wire landing on it breaks the rectangles-only rule (run P9).
+# double-width wire landing on it broke the rectangles-only rule (run P9).
 set trunk_nets [list clk_root_net clk_center_net]
 for {set step 1} {$step <= $steps} {incr step} {
     lappend trunk_nets clk_trunk_${step}_net
 }
-create_ndr -name clock_trunk -spacing *2 -width *2
+create_ndr -name clock_trunk -spacing *2
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
