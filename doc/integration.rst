@@ -175,11 +175,14 @@ from which the tile, register and SRAM branches start (Cappadocia-CBR
 specification, section "Clock structure"). Count the block's insertion
 from the ``clk`` pin.
 
-The figures below are read by ``make flat-clock``, with both levels flat,
-extracted parasitics and no derate, on run P9, the first routed build of
-the current clock structure. P9 is not signed off and its ECO stage had
-not run, so the figures show where the block stands, not what it
-guarantees.
+The figures below are read by the flat-clock script (``make flat-clock``
+reads the ``eco`` variants), with both levels flat, extracted parasitics
+and no derate, on run P10's final database before its ECO stage, with the
+signed-off tile T14. The top is not signed off, so the figures show where
+the block stands, not what it guarantees. The port-register figure is the
+flat script's; sign-off's own port skew check, which counts from the mean
+of the port registers, passes at 41.4 ps of 44.4 at SS on the same
+database.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -190,24 +193,24 @@ guarantees.
      - Run
    * - insertion to the latest sink of both levels, SS
      - 595 ps
-     - 611.9 ps
-     - P9
+     - 621.9 ps
+     - P10
    * - insertion to the latest sink of both levels, FF
      - none
-     - 404.4 ps
-     - P9
+     - 411.0 ps
+     - P10
    * - spread over every sink of both levels, SS
      - 60 ps (100 ps with the derate)
-     - 145.9 ps (189.0 ps with the derate)
-     - P9
+     - 164.5 ps (208.1 ps with the derate)
+     - P10
    * - spread over every sink of both levels, FF
      - 70 ps (100 ps with the derate)
-     - 91.1 ps (119.0 ps with the derate)
-     - P9
+     - 107.6 ps (135.8 ps with the derate)
+     - P10
    * - spread over the port registers, every corner
      - 44 ps
-     - 106.9 ps at SS, 67.9 ps at FF
-     - P9
+     - 127.7 ps at SS, 75.3 ps at FF
+     - P10
 
 The timing views carry the block's insertion in their arcs, because they
 are written with a propagated clock and no source latency. A chip-level

@@ -261,3 +261,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 6 (Rect Only on clk at the port)
      - clocks, IR drop (1.15%), equivalence and LVS pass; 2,023 hold buffers at the tree stage
      - p9_top_route
+   * - P10
+     - top
+     - 4e2d1cf (RTL), acc2f14 (flow), T12 views to routing, T14 after
+     - GDS; partial sign-off of the base; ECO stage
+     - -6.1 (sign-off, base)
+     - -9.0
+     - -17.6 (sign-off, base, FF)
+     - 0
+     - 0
+     - hold mux on m_out_tready; 20 sign-off checks pass on the base, clocks and IR drop among them; 156 slew pins at SS
+     - p10_top_route

@@ -1,0 +1,114 @@
+P10: the top with the hold mux on m_out_tready, routed
+======================================================
+
+P10 took the top from synthesis to GDS on 8 threads in a work folder of
+its own, with the merge's RTL change (4e2d1cf: ``m_out_tready`` selects a
+hold mux in front of the output register and ``m_out_tlast``, no gate
+enable reads the port, review row R5) and the clock port net routed with
+the default rule (acc2f14). It started on the views of tile T12.
+
+Clock-tree stage
+----------------
+
+::
+
+    pre_cts.tcl: 112 clock gate copies placed among their flops
+    cts.tcl: 22 balancing buffers at the clock center
+    cts.tcl: branch arrivals tiles 575.8 merge 580.2 row 583.1 distribution 577.1 upper 574.0 north 568.3, target 571.9
+    cts.tcl: branch arrivals at FF tiles 366.6 merge 351.0 row 360.4 distribution 351.1 upper 355.9 north 357.5
+    cts.tcl: SRAM inputs before repair: 3168 timed, 268 under hold, worst hold slack -23.2 ps
+    cts.tcl: timing repair added 5681 cells
+
+Setup after the stage's repair: -65.9 ps at SS on ``u_merge/m_out_tvalid``
+(17 endpoints). The hold repair's last pass reports 37 buffers and
+``u_reset/rst_n_port`` left at -55.1 ps; the stage added 5,681 cells in
+all (P9: 5,217).
+
+Global and detailed routing
+---------------------------
+
+Global routing ended with no overflow. Its repair found 334 slew misses
+(45 buffers), 376 setup endpoints and added 140 hold buffers; the stage's
+report gives -73.55 ps at SS, ``s_ids_tvalid`` into
+``u_ingest_ids/words[15].u_capture_gate`` (P9 at the same point:
+-156.3 ps). Detailed routing took 95 minutes (5,915 s) and 24.9 GB and
+ended with 0 violations: the clock port net without the trunk's rule left
+no Rect Only marker.
+
+The stage guard and the tile's views
+------------------------------------
+
+T14 replaced T12 in ``build/tile`` while P10 routed (its LEF is byte for
+byte T12's, its Liberty differs). When P10's detailed routing ended, the
+stage guard found the tile's Liberty changed under the synthesis stage, as
+it should, and removed the stamps of every stage, and the finish step
+began synthesis again. It was stopped at placement; the routed database
+(``5_route.odb``) was kept, and the finish stage and GDS were run alone
+(``do-finish do-gds``) on it, so the GDS holds T14's tile. The synthesized
+netlist in the folder (``1_2_yosys.v``) is the second synthesis, with
+T14's Liberty, not the one that was placed; sign-off's ``equiv`` compares
+the final netlist with it. A rebuild from the committed files repeats none
+of this: it runs the tile first.
+
+Final database (flow report, both corners' parasitics)
+------------------------------------------------------
+
+::
+
+    worst slack max 1.71
+    tns max 0.00
+    -17.40 slack (VIOLATED)   hold at FF, u_ingest_ids/beat_data[415] to u_distribution/lanes[5].tiles[0].ids_word[17]/SI
+    max slew violation count 156   (worst u_distribution/_3155_/Y, 393.68 ps against 320)
+
+Setup closed at the routed database: the paths that missed by 94.3 ps in
+P9 end on flip-flops now.
+
+Sign-off on the final database, before the ECO stage
+----------------------------------------------------
+
+``signoff run`` on a copy of the configuration that points at P10's base
+final database, with every check but drc, bench, coverage, mutants,
+gatesim, goals, faults and record (4 threads, 18 minutes)::
+
+    PASS  equiv, rtl, structure, crossings, placement, macros, grid, power, ir, lvs, corners, parasitics,
+          clocks, sdc, constrained, exceptions, levels, size, design, lock
+    FAIL  routing      6 of 7 items passed
+            fail pending/rules/*: nothing fails under the pending row cbr_top:routing:rules/*: remove the row
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.006091 ns, s_ids_tvalid to u_ingest_ids/words[15].u_capture_gate/u_icg/ENA; 3 of 19882 endpoints miss
+            fail hold/func/FF: -0.017566 ns, u_ingest_ids/beat_data[415]$_DFF_P_/QN to u_distribution/lanes[5].tiles[0].ids_word[17]$_DFF_P_/SI; 109 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 156 pins over; worst u_distribution/_3155_/Y 0.3937 ns (at most 0.32)
+
+    clocks port_skew/func/SS/clk pass 0.04138 ns (at most 0.044444), 0 of 2043 port registers over
+    clocks slew/func/TT pass 38.278 ps (at most 60)
+    ir drop/VDD pass 1.1504 % (at most 2.5), 8.05 mV at u_tile_4 (236.112, 202.589)
+    ir drop/VSS pass 1.5233 % (at most 2.5), 10.7 mV at u_buffer_ids/u_bank0_low/u_ram (265.409, 328.368)
+    power total pass 295.4 mW on the run test=workload, mode func, corner TT
+
+Routing now has no violation (the Rect Only markers of P9 are gone). The
+``m_out_tready`` paths pass; setup misses by 6.1 ps on three
+``s_ids_tvalid`` paths into the ingest's capture gate enables, the same
+kind of path (a port into a gate whose clock leads the port registers), of
+which P9 had none over.
+
+Sign-off's DRC on P9 (``--only drc``, 6 threads, 69 minutes, on 548 of
+the die's 2738 windows) found 16 M4.W.3 and 6 M5.W.3 markers at the clock
+center (about 364.5, 154.4 um): the trunk rule's double width is an even
+multiple of the minimum width, which the kit forbids. 0be85a9 gives the
+trunk double spacing at the default width, and detailed routing now takes
+a double-width rule off any net that still carries it and redraws it, so
+P10's ECO stage removes the rule from its 26 trunk and center nets. The
+same run also failed ``gds/cells``, because P9's GDS holds T12's tile and
+the library's view is T14's.
+
+Flat clock on P10's base (``make flat-clock`` script with P10's final
+netlist and SPEF, and T14)::
+
+    corner    insertion     spread    derated port group   lead min   lead max    sinks
+    slow          621.9      164.5      208.1      127.7       10.7       59.2    67681
+    fast          411.0      107.6      135.8       75.3        6.2       39.7    67681
+
+Against P9 (611.9 ps, 145.9 ps) the insertion rose 10 ps and the spread
+19 ps; T14's own spread is 76.7 ps (T12: 71.2), and the tile's tree alone
+exceeds the 60 ps window.

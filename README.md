@@ -15,12 +15,13 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 **Status: the tile is signed off, the top is not.** `cbr_tile` (T14)
 reaches `SIGNOFF PASS` with 27 checks: +24.7 ps setup at SS, +4.25 ps hold
 at FF, clock pin slew 54.3 ps at TT against 60, IR drop 0.28%. The top
-(P9) is routed on the revised clock tree and the tiles' center clock pins.
-Its partial sign-off run passes the clock check, IR drop (1.15% against
-2.5%), equivalence and LVS, and misses setup by 94.3 ps at SS on
-`m_out_tready` into the merge's clock-gate enables, hold by 29.5 ps at FF
-and the slew limit on 174 pins. The open items below give each miss with
-its figure.
+(P10, with the hold mux on `m_out_tready`) is routed without a violation.
+Sign-off on its final database before the ECO stage passes 20 checks
+(clocks, IR drop 1.15% against 2.5%, routing, equivalence, LVS among
+them), misses setup by 6.1 ps at SS on three `s_ids_tvalid` paths into the
+ingest's gate enables, hold by 17.6 ps at FF on 109 endpoints, and the slew
+limit on 156 pins at SS. The open items below give each miss with its
+figure.
 
 **RTL freeze** is at commit eb40037. Four changes followed it, each for a
 sign-off result or a review case (the first three in 9f1d323):
@@ -57,13 +58,14 @@ and both mutant proofs ran again and passed.
 | Tile utilization | 52% | 52% at the floorplan; cell area 3,693.0 um2 of a 6,741.6 um2 core routed | T14 sign-off |
 | Tile IR drop | 0.5% | 0.28% | T14 sign-off |
 | Tile power | | 11.30 mW on the bench workload | T14 sign-off |
-| Top timing, func mode | met at every corner | -94.3 ps setup at SS (73 endpoints), -29.5 ps hold at FF (106 endpoints), before the ECO stage | P9 sign-off (partial) |
-| Top routed | no violation | global route without overflow; detailed route left 6 Rect Only markers on `clk` at the port; LVS passes, DRC not run | P9 |
-| Clock insertion | at most 595 ps at SS | 611.9 ps at SS, 404.4 ps at FF (P4: 882.9 ps) | `make flat-clock` on P9 |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 145.9 ps at SS, 91.1 ps at FF, 189.0 ps derated; port group 106.9 ps (P4: 414.8 ps at SS); sign-off's own clock check passes | `make flat-clock` on P9; P9 sign-off |
-| SRAM clock lead | 30 to 50 ps at SS | 6.6 to 67.6 ps at SS, 5.2 to 43.0 ps at FF (extracted) | `make flat-clock` on P9 |
+| Top timing, func mode | met at every corner | -6.1 ps setup at SS (3 endpoints), -17.6 ps hold at FF (109 endpoints), before the ECO stage (P9: -94.3 ps, -29.5 ps) | P10 sign-off (partial) at 0be85a9 |
+| Top routed | no violation | global route without overflow, detailed route 0 violations, sign-off routing and LVS pass (P9: 6 Rect Only markers); P9's DRC: 22 M4.W.3/M5.W.3 markers at the clock center, fixed in 0be85a9 | P10; P9 DRC |
+| Clock insertion | at most 595 ps at SS | 621.9 ps at SS, 411.0 ps at FF (P9: 611.9 ps; P4: 882.9 ps) | flat-clock script on P10's base with T14 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 164.5 ps at SS, 107.6 ps at FF, 208.1 ps derated; port group 127.7 ps (P9: 145.9 ps; P4: 414.8 ps at SS); sign-off's own clock check passes (port skew 41.4 of 44.4 ps at SS) | flat-clock script on P10's base; P10 sign-off (partial) |
+| SRAM clock lead | 30 to 50 ps at SS | 10.7 to 59.2 ps at SS, 6.2 to 39.7 ps at FF (extracted) | flat-clock script on P10's base |
 | Top hold repair at the tree | hundreds of cells | 2,023 hold cells (P4: 23,040) | P9 tree stage |
-| Top IR drop | 2.5% | 1.15% on VDD (8.04 mV), 1.52% on VSS (P4: 5.40%) | P9 sign-off |
+| Top IR drop | 2.5% | 1.15% on VDD (8.05 mV), 1.52% on VSS (P4: 5.40%) | P10 sign-off (partial) |
+| Top power | | 295.4 mW on the bench workload at TT, 255.5 mW of it the tiles and SRAMs | P10 sign-off (partial) |
 | Scan | every chain shifts | 16 chains of 4,167 to 4,309 flops pass | `make scan-sim` on P4 and T5 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
