@@ -112,3 +112,29 @@ netlist and SPEF, and T14)::
 Against P9 (611.9 ps, 145.9 ps) the insertion rose 10 ps and the spread
 19 ps; T14's own spread is 76.7 ps (T12: 71.2), and the tile's tree alone
 exceeds the 60 ps window.
+
+ECO stage
+---------
+
+``make top-eco`` on P10's base (10 threads, 0be85a9's detailed-route
+hook)::
+
+    eco: before, setup at slow worst 1.7 ps, total 0.0 ps over 0 endpoints
+    eco: before, hold at fast worst -17.6 ps over 109 endpoints
+    eco: before, 156 slew and 0 capacitance violations
+    [INFO RSZ-0034] Found 266 slew violations.   (13 buffers, 41 resized)
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.   (2 cells resized, RSZ-0062)
+    [INFO RSZ-0032] Inserted 189 hold buffers.
+    eco: 648 cells added, 0 removed, 41 resized, 34287 unchanged
+    droute.tcl: 25 nets taken off a double-width rule
+    eco: no access point on u_merge/words\[1\].entries\[2\].data\[18\]$_DFF_P_/SI, wires of net26506 removed
+    eco: no access point on u_merge/words\[12\].entries\[4\].data\[13\]$_DFF_P_/SI, wires of u_merge/_02276_ removed
+
+The repairs ran through (P9's stage stopped in them). Each detailed route
+went through a full first pass (1,821 and 1,892 violations after it) and
+stopped on DRT-1231 at a merge flop's scan input, on a net the repairs had
+not touched; the script removed that net's wires and routed again. The
+third attempt was stopped for time after about two and a half hours in
+the stage, so P10 has no ``eco`` variant and no sign-off after the ECO.
+Not tried: removing every signal wire before the ECO's route and keeping
+the guides, so that one route serves.

@@ -264,7 +264,7 @@ judged with ideal clocks. Area is the placed standard-cell count.
    * - P10
      - top
      - 4e2d1cf (RTL), acc2f14 (flow), T12 views to routing, T14 after
-     - GDS; partial sign-off of the base; ECO stage
+     - GDS; partial sign-off of the base; ECO stage stopped (DRT-1231 twice)
      - -6.1 (sign-off, base)
      - -9.0
      - -17.6 (sign-off, base, FF)

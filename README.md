@@ -80,8 +80,8 @@ above the result pins.
 ![cbr_top after placement](doc/images/cbr_top_place.png)
 
 The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
-outputs on the south edge. Below are the routed top (P9, before its ECO
-stage), its routed clock nets alone, its VDD drop map from the P9
+outputs on the south edge. Below are the routed top (P10, before its ECO
+stage), P9's routed clock nets alone, P9's VDD drop map from its
 sign-off run, and the routed tile (T14). The eight M7 feeds come down the
 middle of each tile column onto the tiles' center clock pins.
 
@@ -178,16 +178,25 @@ the databases before a full run.
   stand-ins with one to three flops reach their flops about 60 ps before
   ICGx5 gates with 16 to 21 flops; a sizing trial with delay cells as
   stand-ins gained 4 ps and was not kept (record P9).
-- `m_out_tready` into the merge's cloned clock-gate enables misses setup
-  by 94.3 ps at SS (P9 sign-off, 14 cells deep). Review row R5 gives the
-  fix (a hold mux into the output flops, an RTL change), not made.
-- The top's ECO stage, which repairs hold (-29.5 ps at FF, 106 endpoints)
-  and slew (174 pins at SS), stopped on P9 in its setup repair on
-  `m_out_tready` with GRT-0013 (a net lost by the router when a buffer
-  was removed), so its hold and slew repairs did not run. The top's DRC
-  deck and gate-level simulation were not run. Detailed routing left six Rect
-  Only markers on `clk` beside the clock port, where the port's wire
-  meets the root buffer's wider wire.
+- The `m_out_tready` miss of P9 (-94.3 ps at SS into the merge's gate
+  enables) is gone with the hold mux of review row R5 (P10). What is left
+  of setup on P10's base is -6.1 ps at SS on three paths of the same kind,
+  `s_ids_tvalid` into the ingest's capture gate enables, whose ICGx5 clock
+  pin leads the port registers and takes 63 ps of setup; the ECO's setup
+  repair resized two cells on them and could not close them.
+- The top's ECO stage ran on P10 (its setup repair now keeps its buffers,
+  after P9's GRT-0013; it added 189 hold buffers and 13 slew buffers), and
+  its detailed route stopped twice on DRT-1231, at the scan inputs of two
+  merge flops (`u_merge/words[1].entries[2].data[18]`, then
+  `words[12].entries[4].data[13]`), each after a full first pass of 25 to
+  50 minutes. The third attempt was stopped for time, so the stage has no
+  result and the sign-off figures above are of the base database. Next:
+  remove every signal wire ahead of the ECO's route and keep the guides,
+  so that one route serves.
+- The top's gate-level simulation and sign-off's bench, coverage and
+  mutants were not run on the top's netlist in these runs (they pass on
+  the RTL); sign-off's DRC ran on P9 (about 69 minutes on 6 threads) and
+  its run on P10's base was stopped for time.
 - The top's hand-off views (`make handoff`) have not been built from a
   routed top of the revised tree; the tile's part was built and read back.
 - `scan_en` is untimed in both sign-off modes, which hold it by case
