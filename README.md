@@ -46,7 +46,7 @@ and both mutant proofs ran again and passed.
 |---|---|---|---|
 | Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | sign-off bench, T10 run at 97a4f2b |
 | Bit-exact output | every beat of frames up to 512x256 | 14 of 14 bench items pass | sign-off bench, CI rehearsal at 8b892c9 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors (92, 99), each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`) | sign-off mutants at 8b892c9; proof of 92 (both modes, about 10 minutes) on the RTL of 9164a4e |
+| Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`); since the merge change the draw numbers the second one 98 | sign-off mutants at 4e2d1cf (637 s); both proofs passed again on that RTL |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs | `make reset-x`, `make reset-random` at 8560d0d |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
