@@ -9,8 +9,11 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_CORES ?= 4
 ECO_SETUP_REPAIR ?= 1
+# A level may repair slew and capacitance with other margins (percent) than
+# its flow's; empty keeps the flow's SLEW_MARGIN and CAP_MARGIN.
+ECO_SLEW_MARGIN ?=
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR)
+	ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 
 # The top runs in its own build folder unless told otherwise
 TOP_WORK ?= $(TOP_BUILD)
@@ -43,6 +46,21 @@ tile-eco:
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TILE_WORK),cbr_tile,$(TILE_VARIANT),$(TILE_ECO_EDIT)) || \
 	{ [ $$? = 3 ] && $(call eco_run,$(TILE_CONFIG),$(TILE_WORK),cbr_tile,$(TILE_VARIANT),NUM_CORES=$(ECO_CORES),$(TILE_ECO_EDIT)); }
 
+# The top's own edit: split capture-gate enables, keep hold buffers off the
+# handshake trunks
+TOP_ECO_EDIT := $(ECO_ROOT)/flow/top/eco_edit.tcl
+
+# The top repairs setup to 15 ps: sign-off's extraction read the worst port
+# path into an ingest gate enable 7.8 ps worse than the flow's own (run P10:
+# +1.7 ps in the ECO's report, -6.1 ps at sign-off). It repairs hold to
+# 25 ps: after the detailed route, SRAM data inputs repaired to 10 ps on
+# estimated wires read down to -10.5 ps at FF (P10's first full ECO).
+top-eco: ECO_SETUP_MARGIN = 15
+top-eco: ECO_HOLD_MARGIN = 25
+# The top repairs slew to 20% under the limit: repaired to 5% on the base's
+# wires, 109 pins (u_distribution inverters among them) read up to 361 ps
+# against 320 after the ECO's detailed route.
+top-eco: ECO_SLEW_MARGIN = 20
 top-eco:
-	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base) || \
-	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,base,$(TOP_ARGS)); }
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base,$(TOP_ECO_EDIT)) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,base,$(TOP_ARGS),$(TOP_ECO_EDIT)); }

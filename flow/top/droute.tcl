@@ -41,3 +41,23 @@ foreach net [[ord::get_db_block] getNets] {
     incr wide_nets
 }
 puts "droute.tcl: $wide_nets nets taken off a double-width rule"
+
+# Route every signal net again on a database that already has wires
+# The ECO stage reaches this point with the base's wires on every net that
+# it did not change. An incremental detailed route on such a database stopped
+# on DRT-1231 (a pin without an access point) at the scan inputs of merge
+# flops after its first two passes, twice in run P10's ECO. Removing every
+# signal wire and keeping the global routes as guides lets the router compute
+# pin access and route the whole block as the flow's route stage does. On the
+# route stage itself no net has wires yet, so nothing is removed there.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "droute.tcl: wires of $rerouted signal nets removed, routed again from their global routes"

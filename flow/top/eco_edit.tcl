@@ -1,0 +1,149 @@
+# Top ECO edit: split the capture-gate enables and keep hold buffers off the
+# handshake trunks
+#
+# Sourced by eco.tcl after the base figures and before the repairs; it sets
+# ::eco_edits to the number of cells added.
+#
+# 1. Capture-gate enables. Each stream's ingest clocks its 16 words through
+#    16 gates whose enable is s_*_tvalid & s_tready. In run P10 the eight
+#    far gates of the ID stream hang on one BUFx12f over 90 um of wire
+#    (19.8 fF), which reach the ICGx5 enables at 100 ps of slew; the gate's
+#    setup at SS grows from about 40 ps at 30 ps of slew to 57 ps at 100 ps,
+#    and sign-off read -6.1 ps there. Every buffer that drives more than
+#    ECO_ENABLE_FANOUT of these enables gets a copy fed from its own input
+#    net; the enables sorted along x are cut in two halves, the far half
+#    moves to the copy, and the copy sits at that half's centroid.
+#
+# 2. Handshake trunks. In the first full ECO of P10 the hold repair put a
+#    BUFx2 (38 ps at SS) on the buffered trunk of m_out_tready ahead of its
+#    fan-out to 132 merge registers, whose setup then read -34.3 ps. The
+#    repair weighs setup on estimated wires for the nets it touches. The
+#    nets from each handshake and reset port through its buffers and
+#    inverters are marked dont_touch, so hold buffers go on the branches of
+#    single endpoints, whose own setup the repair checks.
+
+set fanout_limit [expr {[env_var_exists_and_non_empty ECO_ENABLE_FANOUT] ? $::env(ECO_ENABLE_FANOUT) : 4}]
+set ::eco_edits 0
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc centroid {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# 1. Split the enables
+# Database names keep the escapes of their brackets.
+set drivers [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_ingest_[a-z]+/words\\?\[[0-9]+\\?\]\.u_capture_gate/u_icg$} [$inst getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm ENA]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        error "eco_edit.tcl: [$inst getName]/ENA has no driving cell"
+    }
+    dict lappend drivers [[$driver getInst] getName] $iterm
+}
+dict for {name enables} $drivers {
+    set buffer [$block findInst $name]
+    set master [$buffer getMaster]
+    if {[llength $enables] <= $fanout_limit} {
+        continue
+    }
+    if {![string match BUF* [$master getName]]} {
+        puts "eco_edit.tcl: $name ([$master getName]) drives [llength $enables] enables and is no buffer, left as it is"
+        continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set buffer_iterm [$buffer findITerm Y]
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $enables]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The half farther from the buffer moves
+    lassign [centroid $low] low_x low_y
+    lassign [centroid $high] high_x high_y
+    if {abs($high_x - $buffer_x) >= abs($low_x - $buffer_x)} {
+        set far $high
+        lassign [list $high_x $high_y] far_x far_y
+    } else {
+        set far $low
+        lassign [list $low_x $low_y] far_x far_y
+    }
+    set copy_name "enable_split_$::eco_edits"
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    # The global router holds no route for the new net, nor the new pins of
+    # the other two, until the ECO's incremental route; repair_design's
+    # buffering reads those routes (it stopped on signal 11 in
+    # getPinGridPositions without this), so the repairs leave all three alone.
+    foreach touched [list $copy_net $input [$buffer_iterm getNet]] {
+        $touched setDoNotTouch 1
+    }
+    incr ::eco_edits
+    puts [format "eco_edit.tcl: %s (%s) drove %d enables; %d of them, centroid (%.1f, %.1f) um, now on %s fed from %s" \
+              $name [$master getName] [llength $enables] [llength $far] \
+              [expr {$far_x / $microns}] [expr {$far_y / $microns}] $copy_name [$input getName]]
+}
+
+# 2. Keep hold buffers off the handshake trunks
+set protected 0
+foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco_edit.tcl: no port $port"
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr protected
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(BUF|INV|HB)} $cell]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "eco_edit.tcl: $::eco_edits enable drivers copied, $protected handshake and reset trunk nets kept from hold buffers"
