@@ -138,3 +138,55 @@ third attempt was stopped for time after about two and a half hours in
 the stage, so P10 has no ``eco`` variant and no sign-off after the ECO.
 Not tried: removing every signal wire before the ECO's route and keeping
 the guides, so that one route serves.
+
+ECO stage, full route of the signal nets (a4bca23's first half)
+----------------------------------------------------------------
+
+``make top-eco TOP_CORES=12`` on P10's base, with the detailed-route hook
+removing every signal wire first (39,060 nets) and setup repaired to
+15 ps. The route came out clean in 56 minutes of the stage (24.5 GB)::
+
+    droute.tcl: wires of 39060 signal nets removed, routed again from their global routes
+    [INFO DRT-0199]   Number of violations = 11291.   (first pass, 22.5 minutes)
+    [INFO DRT-0199]   Number of violations = 0.       (fifth pass)
+    eco: figure                         before      after
+    eco: setup WNS slow (ps)               1.7      -34.3
+    eco: setup TNS slow (ps)               0.0    -2822.4
+    eco: hold WNS slow (ps)               -5.0        2.2
+    eco: hold WNS fast (ps)              -17.6      -10.5
+    eco: slew violations                   156        109
+
+Read on the ECO's own extraction (an OpenROAD timing session on
+``6_1_fill.odb`` and ``6_eco.spef``):
+
+- Setup, 137 endpoints: 132 start at ``m_out_tready``, 4 at
+  ``s_ids_tvalid``, 1 at ``rst_n``. The hold repair had put a BUFx2
+  (``u_merge/hold27336``, 38 ps at SS) on the buffered trunk of
+  ``m_out_tready`` ahead of its fan-out to the merge registers; the hold
+  slack through it at FF is +38.8 ps, so it was not needed. The repair
+  weighs setup on estimated wires for the nets it changes: in a separate
+  session on the base, ``repair_design`` alone moved the reported worst
+  setup from +1.7 to -13.9 ps and ``repair_timing -setup`` to -55.9 ps,
+  with only two cells resized and none on the path, because the touched
+  nets' extracted values were replaced by estimates.
+- Hold at FF, 174 endpoints, 169 of them SRAM data inputs (``wd_in``):
+  repaired to 10 ps on estimated wires, they read down to -10.5 ps after
+  the route. The clock arrivals at the ingest registers and SRAMs moved
+  by under 6 ps against the base, so the shortfall is the estimate of the
+  new buffers' wires.
+- Slew: 109 pins, mostly ``u_distribution`` INVx2 cells that drive one
+  history or ID input of two tiles (361 ps worst against 320), repaired
+  to 5% under the limit before the route.
+
+Fixes in a4bca23 for the next attempt, each at its cause:
+``flow/top/eco_edit.tcl`` marks the nets from ``m_out_tready``,
+``s_*_tvalid`` and ``rst_n`` through their buffers and inverters
+dont_touch, so hold buffers go on single endpoints' branches; it copies
+each buffer that drives more than four capture-gate enables and moves the
+far half of its enables to the copy (the ID stream's far gates read
+100 ps of enable slew, where the ICGx5 setup at SS is 57 ps against about
+41 ps at 30 ps); the top's ECO repairs hold to 25 ps and slew to 20%
+under the limit. The edit's new nets and the nets whose pins it changed
+are kept from ``repair_design`` too: its buffering reads global routes,
+which hold none for them until the incremental route, and the first launch
+stopped on signal 11 in ``getPinGridPositions``.
