@@ -50,14 +50,22 @@ puts "droute.tcl: $wide_nets nets taken off a double-width rule"
 # signal wire and keeping the global routes as guides lets the router compute
 # pin access and route the whole block as the flow's route stage does. On the
 # route stage itself no net has wires yet, so nothing is removed there.
+# A net still marked dont_touch is released too (groute.tcl releases the
+# ECO edit's nets before this), since the second full ECO of P10, whose
+# edit's nets were still marked here, ended with unrouted nets.
 set rerouted 0
+set released 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
+    }
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr released
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-puts "droute.tcl: wires of $rerouted signal nets removed, routed again from their global routes"
+puts "droute.tcl: $released dont_touch nets released, wires of $rerouted signal nets removed, routed again from their global routes"

@@ -24,6 +24,9 @@
 
 set fanout_limit [expr {[env_var_exists_and_non_empty ECO_ENABLE_FANOUT] ? $::env(ECO_ENABLE_FANOUT) : 4}]
 set ::eco_edits 0
+# Nets marked dont_touch here; flow/top/groute.tcl releases them after the
+# repairs.
+set ::eco_dont_touch_nets {}
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 
 proc driver_of {net} {
@@ -107,6 +110,7 @@ dict for {name enables} $drivers {
     # getPinGridPositions without this), so the repairs leave all three alone.
     foreach touched [list $copy_net $input [$buffer_iterm getNet]] {
         $touched setDoNotTouch 1
+        lappend ::eco_dont_touch_nets $touched
     }
     incr ::eco_edits
     puts [format "eco_edit.tcl: %s (%s) drove %d enables; %d of them, centroid (%.1f, %.1f) um, now on %s fed from %s" \
@@ -129,6 +133,7 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
             continue
         }
         $net setDoNotTouch 1
+        lappend ::eco_dont_touch_nets $net
         incr protected
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {

@@ -12,3 +12,17 @@ set_global_routing_layer_adjustment M8 1.0
 
 # Keep the clock on M5 to M7
 set_routing_layers -clock M5-M7
+
+# Release the nets that the ECO's edit kept from the repairs
+# flow/top/eco_edit.tcl marks some nets dont_touch for the repairs only and
+# lists them in ::eco_dont_touch_nets. The ECO sources this file after the
+# repairs and before its incremental global route, which with the nets still
+# marked left nets unrouted after the detailed route (second full ECO of
+# P10, "design has unrouted nets"). The flow's own global route stage has no
+# such list and releases nothing.
+if {[info exists ::eco_dont_touch_nets]} {
+    foreach net $::eco_dont_touch_nets {
+        $net setDoNotTouch 0
+    }
+    puts "groute.tcl: [llength $::eco_dont_touch_nets] nets released from dont_touch after the ECO's repairs"
+}
