@@ -190,3 +190,29 @@ under the limit. The edit's new nets and the nets whose pins it changed
 are kept from ``repair_design`` too: its buffering reads global routes,
 which hold none for them until the incremental route, and the first launch
 stopped on signal 11 in ``getPinGridPositions``.
+
+Second full ECO (a4bca23)
+-------------------------
+
+``make top-eco TOP_CORES=12``. The first launch stopped on signal 11 in
+``repair_design`` (``grt::GlobalRouter::getPinGridPositions``) on a net
+that the edit had created; a4bca23 keeps the edit's nets from the repairs.
+The second launch::
+
+    eco_edit.tcl: u_ingest_ids/rebuffer21141 (BUFx12f_ASAP7_75t_SL) drove 8 enables; 4 of them, centroid (674.1, 357.3) um, now on enable_split_4 fed from u_ingest_ids/net17358
+    eco_edit.tcl: 5 enable drivers copied, 46 handshake and reset trunk nets kept from hold buffers
+    repair_design -slew_margin 20 -cap_margin 5     (339 resized, 184 buffers)
+    [INFO RSZ-0046] Found 6263 endpoints with hold violations.   (hold margin 25 ps, 1,066 s)
+    eco: 6231 cells added, 0 removed, 339 resized, 33989 unchanged
+    [INFO DRT-0199]   Number of violations = 0.
+    Error: eco.tcl, 324 eco: design has unrouted nets
+
+The detailed route ended clean, but the script's check found unrouted
+nets, and the stage wrote no database. The nets that this run marked
+dont_touch were still marked through the incremental global route and the
+detailed route; which nets were unrouted was not printed. 1b8daaf releases
+the edit's nets in the global-route hook, after the repairs and before the
+incremental route, and the detailed-route hook releases any net still
+marked. The hold repair at 25 ps added about 6,000 hold buffers (the
+table's buffer column restarts; 6,231 cells added in all, 184 of them for
+slew and 5 by the edit), against 189 at 10 ps.
