@@ -216,3 +216,31 @@ incremental route, and the detailed-route hook releases any net still
 marked. The hold repair at 25 ps added about 6,000 hold buffers (the
 table's buffer column restarts; 6,231 cells added in all, 184 of them for
 slew and 5 by the edit), against 189 at 10 ps.
+
+Third full ECO (1b8daaf)
+------------------------
+
+``make top-eco TOP_CORES=14``, the same repairs as the second (6,231
+cells added, 339 resized), with the edit's 61 nets released before the
+incremental global route::
+
+    groute.tcl: 61 nets released from dont_touch after the ECO's repairs
+    eco: 12443 nets changed, 10 wires removed
+    droute.tcl: 0 dont_touch nets released, wires of 33550 signal nets removed, routed again from their global routes
+    [INFO DRT-0199]   Number of violations = 0.
+    Error: eco.tcl, 324 eco: design has unrouted nets
+
+It ended as the second did, so the dont_touch marks are not the cause.
+What differs from the first full ECO, whose check passed, is the edit (5
+new buffers and nets, 10 nets whose pins it changed) and the hold repair
+at 25 ps (about 6,000 buffers against 189). The stage writes no database
+on this error and does not name the nets, so the cause was not found in
+this session. Next: write the database and list the nets without wires
+when the check fails (in a hook, or in eco.tcl, which the tile's ECO stamp
+also hashes), then route only those nets again; and repair hold at 25 ps
+on the SRAM data inputs alone, where the 10 ps repair fell short, instead
+of on every endpoint.
+
+The stage took 96 minutes (hold repair 18, detailed route 55). P10 still
+has no ``eco`` variant; the sign-off figures of the top remain those of
+P10's base.

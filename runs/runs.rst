@@ -264,7 +264,7 @@ judged with ideal clocks. Area is the placed standard-cell count.
    * - P10
      - top
      - 4e2d1cf (RTL), acc2f14 (flow), T12 views to routing, T14 after
-     - GDS; partial sign-off of the base; ECO stage stopped (DRT-1231 twice)
+     - GDS; partial sign-off of the base; ECO stage: incremental route stopped (DRT-1231 twice); full route clean but -34.3 ps setup, -10.5 ps hold at FF (flow extraction); with the enable split and 25 ps hold, twice "design has unrouted nets"
      - -6.1 (sign-off, base)
      - -9.0
      - -17.6 (sign-off, base, FF)

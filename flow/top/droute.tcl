@@ -51,8 +51,7 @@ puts "droute.tcl: $wide_nets nets taken off a double-width rule"
 # pin access and route the whole block as the flow's route stage does. On the
 # route stage itself no net has wires yet, so nothing is removed there.
 # A net still marked dont_touch is released too (groute.tcl releases the
-# ECO edit's nets before this), since the second full ECO of P10, whose
-# edit's nets were still marked here, ended with unrouted nets.
+# ECO edit's nets before this), so that the router takes every net alike.
 set rerouted 0
 set released 0
 foreach net [[ord::get_db_block] getNets] {

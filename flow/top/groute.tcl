@@ -16,10 +16,11 @@ set_routing_layers -clock M5-M7
 # Release the nets that the ECO's edit kept from the repairs
 # flow/top/eco_edit.tcl marks some nets dont_touch for the repairs only and
 # lists them in ::eco_dont_touch_nets. The ECO sources this file after the
-# repairs and before its incremental global route, which with the nets still
-# marked left nets unrouted after the detailed route (second full ECO of
-# P10, "design has unrouted nets"). The flow's own global route stage has no
-# such list and releases nothing.
+# repairs and before its incremental global route, so the marks stay out of
+# the routes and the final database. The flow's own global route stage has
+# no such list and releases nothing. (Both full ECOs of P10 with the edit
+# ended with "design has unrouted nets", the first with the marks in place
+# and the second with them released here, so the marks are not its cause.)
 if {[info exists ::eco_dont_touch_nets]} {
     foreach net $::eco_dont_touch_nets {
         $net setDoNotTouch 0
