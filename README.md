@@ -184,15 +184,18 @@ the databases before a full run.
   `s_ids_tvalid` into the ingest's capture gate enables, whose ICGx5 clock
   pin leads the port registers and takes 63 ps of setup; the ECO's setup
   repair resized two cells on them and could not close them.
-- The top's ECO stage ran on P10 (its setup repair now keeps its buffers,
-  after P9's GRT-0013; it added 189 hold buffers and 13 slew buffers), and
-  its detailed route stopped twice on DRT-1231, at the scan inputs of two
-  merge flops (`u_merge/words[1].entries[2].data[18]`, then
-  `words[12].entries[4].data[13]`), each after a full first pass of 25 to
-  50 minutes. The third attempt was stopped for time, so the stage has no
-  result and the sign-off figures above are of the base database. Next:
-  remove every signal wire ahead of the ECO's route and keep the guides,
-  so that one route serves.
+- The top's ECO stage has no result on P10 yet (record P10). Its
+  incremental detailed route stopped twice on DRT-1231 at merge scan
+  inputs. Routing every signal net again from the kept global routes
+  finishes clean in 56 minutes, but then reads -34.3 ps of setup at SS
+  (a hold buffer on the `m_out_tready` trunk, which the repair placed on
+  estimated wires) and -10.5 ps of hold at FF on SRAM data inputs repaired
+  to 10 ps (flow extraction, not sign-off). With the fixes for both (the
+  handshake trunks kept from hold buffers, 25 ps of hold margin, 20% slew
+  margin) and a split of the ingest capture-gate enables, two runs ended
+  with a clean detailed route and "design has unrouted nets", whose nets
+  the stage does not name; the cause is open. The sign-off figures above
+  are of P10's base.
 - The top's gate-level simulation and sign-off's bench, coverage and
   mutants were not run on the top's netlist in these runs (they pass on
   the RTL); sign-off's DRC ran on P9 (about 69 minutes on 6 threads) and
