@@ -160,22 +160,22 @@ images:
 images-final:
 	IMAGE_DB=build/tile/results/asap7/cbr_tile/eco/6_final.odb \
 		IMAGE_FILE=doc/images/cbr_tile_final.png $(IMAGE)
-	IMAGE_DB=build/top/results/asap7/cbr_top/eco/6_final.odb \
+	IMAGE_DB=build/top/results/asap7/cbr_top/vt/6_final.odb \
 		IMAGE_FILE=doc/images/cbr_top_final.png $(IMAGE)
 
 # The top's routed clock nets alone
-TOP_IMAGE_DB ?= build/top/results/asap7/cbr_top/eco/6_final.odb
+TOP_IMAGE_DB ?= build/top/results/asap7/cbr_top/vt/6_final.odb
 images-clock:
 	IMAGE_DB=$(TOP_IMAGE_DB) IMAGE_CLOCK=1 IMAGE_FILE=doc/images/cbr_top_clock.png $(IMAGE)
 
 # Drop map of the top's VDD from its sign-off run
 IR_RUN ?= build/signoff/cbr_top
 ir-map:
-	IR_DB=build/top/results/asap7/cbr_top/eco/6_final.odb IR_CSV=$(IR_RUN)/ir/VDD.voltage.csv \
+	IR_DB=build/top/results/asap7/cbr_top/vt/6_final.odb IR_CSV=$(IR_RUN)/ir/VDD.voltage.csv \
 		IR_IMAGE=doc/images/cbr_top_ir.png openroad -no_init -exit -threads 4 flow/top/ir_map.tcl
 
-# Both levels to GDS and through their ECO stage, then the sign-off runs,
-# tile first
+# Both levels to GDS and through their ECO stage, the top through its
+# threshold-voltage stage, then the sign-off runs, tile first
 signoff: tile-final
 	$(MAKE) tile-eco
 	$(MAKE) tile-abstract TILE_VARIANT=eco TILE_VIEW_STAGE=6_final
@@ -184,6 +184,7 @@ signoff: tile-final
 	$(MAKE) top-route
 	$(MAKE) top-final
 	$(MAKE) top-eco
+	$(MAKE) top-vt
 	signoff run signoff/cbr_tile.toml -j 8 --out build/signoff/cbr_tile
 	signoff run signoff/cbr_top.toml -j 8 --out build/signoff/cbr_top
 

@@ -69,3 +69,30 @@ top-eco: ECO_SLEW_MARGIN = 30
 top-eco:
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base,$(TOP_ECO_EDIT)) || \
 	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,base,$(TOP_ARGS),$(TOP_ECO_EDIT)); }
+
+# The top's threshold-voltage stage: swaps on the ECO's routed database for
+# the port registers' clock window and the last hold endpoints, with no wire
+# moved (flow/top/vt_eco.tcl). It reads the ECO's own extraction.
+# In P10's fifth ECO, sign-off read the port registers 46.0 ps from the mean
+# at SS against a window of 5% of the period (44.4 ps), 28 registers early
+# on two leaf buffers, and hold -1.5 ps at FF into a lockup latch, which
+# swapping the launching flop to its regular-Vt twin made +8.6 ps. The flow's
+# extraction reads clock arrivals about 35 ps later than sign-off's at SS,
+# but their spread agrees within 2.6 ps, so the stage keeps 6 ps inside the
+# window.
+VT_VARIANT := vt
+VT_SCRIPT := $(ECO_ROOT)/flow/top/vt_eco.tcl
+VT_HOLD_TARGET ?= 5
+VT_SETUP_FLOOR ?= 10
+VT_PORT_MARGIN ?= 6
+VT_PORT_WINDOW_PCT ?= 5
+VT_SETTINGS = VT_HOLD_TARGET=$(VT_HOLD_TARGET) VT_SETUP_FLOOR=$(VT_SETUP_FLOOR) \
+	VT_PORT_MARGIN=$(VT_PORT_MARGIN) VT_PORT_WINDOW_PCT=$(VT_PORT_WINDOW_PCT)
+
+.PHONY: top-vt
+top-vt: ECO_VARIANT = $(VT_VARIANT)
+top-vt: ECO_SCRIPT = $(VT_SCRIPT)
+top-vt: ECO_SETTINGS = $(VT_SETTINGS)
+top-vt:
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,eco) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,eco,$(TOP_ARGS)); }

@@ -21,8 +21,8 @@ sdc = ["flow/top/cbr_top_shift.sdc"]
 
 [files]
 synth = "build/top/results/asap7/cbr_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/cbr_top/eco/6_final.odb"
-gds = "build/top/results/asap7/cbr_top/eco/6_final.gds"
+odb = "build/top/results/asap7/cbr_top/vt/6_final.odb"
+gds = "build/top/results/asap7/cbr_top/vt/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

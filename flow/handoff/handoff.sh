@@ -119,7 +119,7 @@ fi
 
 # Name the inputs of each level
 tile_stage=build/tile/results/asap7/cbr_tile/eco
-top_stage=build/top/results/asap7/cbr_top/eco
+top_stage=build/top/results/asap7/cbr_top/vt
 tile_views=${TILE_VIEWS:-$tile_stage}
 declare -A stage=([tile]=$tile_stage [top]=$top_stage)
 declare -A cell=([tile]=cbr_tile [top]=cbr_top)
