@@ -155,7 +155,7 @@ redistribution layer needs a budget of its own, outside the block's.
    * - top-level grid of ``cbr_top``
      - 2.5%
      - 1.15% on VDD, 1.53% on VSS (5.40% on VDD in P4)
-     - P10 fifth ECO sign-off
+     - P10 sign-off after the threshold-voltage stage
    * - grid inside each ``cbr_tile``
      - 0.5%
      - 0.28%
@@ -176,13 +176,16 @@ specification, section "Clock structure"). Count the block's insertion
 from the ``clk`` pin.
 
 The figures below are read by the flat-clock script (``make flat-clock``
-reads the ``eco`` variants), with both levels flat, extracted parasitics
-and no derate, on run P10's database after its fifth ECO, with the
-signed-off tile T14. The top is not signed off, so the figures show where
-the block stands, not what it guarantees. The port-register figure is the
-flat script's; sign-off's own port skew check, which counts from the mean
-of the port registers, reads 46.0 ps against 44.4 at SS on the same
-database and fails (41.4 ps before the ECO).
+reads the tile's ``eco`` and the top's ``vt`` variant), with both levels
+flat, extracted parasitics and no derate, on run P10's database after its
+threshold-voltage stage, with the signed-off tile T14. They miss the
+architecture's clock budgets, which are the project's own aims; the
+block's sign-off passes. The port-register figure here is the flat
+script's spread over the port registers and the gates that ports enable.
+Sign-off's own clock check holds every port register within 5% of the
+period (44.4 ps) of the mean arrival over all of the top's registers,
+midway between early and late; it reads 39.4 ps at SS on this database
+(46.0 ps after the ECO stage alone, 41.4 ps before it).
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -366,14 +369,15 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-The block is not signed off. Each failing sign-off item is listed with its
-cause in ``signoff/pending``, and the project overview (Cappadocia-CBR,
-section "Open items") gives the work that remains. These items bear on the
-integration:
+Both levels pass sign-off (the top at d9e49cb on P10, the tile on T14),
+and ``signoff/pending`` is empty. Release 1.0 is not named, because a
+clean-checkout build of the top has not yet been signed off; the project
+overview (Cappadocia-CBR, section "Open items") gives the work that
+remains. These items bear on the integration:
 
 - The clock figures above miss the insertion, spread and port budgets.
 - The top-level IR drop is 1.15% on VDD and 1.53% on VSS against its 2.5%
-  share (sign-off of P10's fifth ECO; 5.40% in P4).
+  share (sign-off of P10 after the threshold-voltage stage; 5.40% in P4).
 - The abstract has no supply pins, so a chip-level grid tool cannot see
   where the block takes its supply.
 - The SPEF is one extraction for every corner, and the SRAM has a typical

@@ -388,3 +388,85 @@ The top's hand-off views were built from this database and read back (13
 files). Pictures: ``doc/images/cbr_top_final.png``,
 ``doc/images/cbr_top_clock.png`` and ``doc/images/cbr_top_ir.png`` are of
 this database and run.
+
+Threshold-voltage stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both misses of the fifth ECO can be closed without moving a wire: the 28
+early port registers hang on two leaf clock buffers, and the hold path
+starts at a flop whose regular-Vt twin has the same layout. The new stage
+``make top-vt`` (``flow/top/vt_eco.tcl``) runs on the ECO's database with
+the ECO's own extraction and writes the ``vt`` variant, which the top's
+sign-off, pictures, flat clock and views now read. It reads each
+register's clock latency at each corner midway between early and late,
+and the mean over all registers, with the clock arrival helper that the
+SDC loads (``/opt/signoff/sdc.tcl``, the figures of ``at_mean_arrival``).
+On this database it read the earliest port register at -46.0 ps at SS,
+the figure that sign-off had read, so the flow's measure and sign-off's
+agree here. Port registers further than the window (5% of the period,
+44.4 ps) less 6 ps from the mean get their leaf buffer one threshold step
+slower (early) or faster (late); a round that leaves the group no better,
+or setup below its figure before and below 10 ps, is undone. Then every
+endpoint under 5 ps of hold gets the cells of its worst path, launching
+register first, one step slower, each kept only where the endpoint
+improves, setup through the cell stays at 10 ps or more and no slew or
+capacitance limit is broken.
+
+``make top-vt TOP_CORES=4`` on the fifth ECO (76 s for the swaps, then the
+flow's final report and GDS, about 15 minutes)::
+
+    vt_eco: before, setup -5.8 ps at slow, hold 13.6 ps at slow, hold -1.5 ps at fast, 0 slew and 0 capacitance violations
+    vt_eco: 2082 port register clock pins, 48 of them with no register arrival
+    vt_eco: port registers before, worst -46.0 ps from the mean (u_ingest_ids/beat_data[506]$_DFF_P_/CLK at slow)
+    vt_eco: round 1 swapped 15 leaf clock buffers, worst now -39.4 ps (u_ingest_ids/beat_data[506]$_DFF_P_/CLK at slow)
+    vt_eco: clk_register_leaf_306 (BUFx10_ASAP7_75t_R) has no slower twin, left alone
+    vt_eco: clk_register_leaf_307 (BUFx10_ASAP7_75t_R) has no slower twin, left alone
+    vt_eco: 4 endpoints under 5 ps of hold
+    vt_eco: 4 cells swapped for hold, 0 endpoints still under 5 ps
+    vt_eco: after, setup -5.8 ps at slow, hold 13.6 ps at slow, hold 5.2 ps at fast, 0 slew and 0 capacitance violations
+
+The 48 pins without a register arrival are clock gates whose enable comes
+from a port; the helper counts registers only. The 15 leaves are the
+ingest capture leaves (BUFx10_ASAP7_75t_L to _R); the four hold swaps are
+SDFHx1_ASAP7_75t_L to _R at ``u_merge/words[15].head[28]`` (-1.5 to
++8.6 ps into ``u_tile_15_scan_lockup/D``), ``u_ingest_ids/beat_data[272]``,
+``u_ingest_history/beat_data[355]`` and ``u_ingest_history/beat_data[128]``
+(each from under 5 ps to over 10 ps, setup from each over 275 ps). The
+full list is the stage's report ``6_vt.rpt``. The stage stays at -39.4 ps
+against its own 38.4 ps aim, since the two earliest leaves are already
+regular-Vt; that is inside sign-off's 44.4 ps window.
+
+Sign-off of the threshold-voltage stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cbr_top.toml -j 8 --record --out
+build/signoff/cbr_top`` at d9e49cb, every check, 73 minutes on 8 jobs
+beside P11's detailed route (DRC last), with signoff/pending empty::
+
+    PASS  lock design size structure crossings coverage bench equiv rtl placement parasitics
+          electrical corners slack gatesim (22 items) grid power macros mutants exceptions clocks
+          constrained sdc ir lvs routing drc (258 rules) levels goals
+    clocks port_skew/func/SS/clk pass 0.039393 ns (at most 0.044444), u_ingest_ids/beat_data[506]$_DFF_P_/CLK at 0.4927, mean 0.5321; 0 of 2043 port registers over
+    clocks port_skew/func/FF/clk pass 0.024023 ns; TT 0.029954 ns
+    clocks slew/func/TT pass 37.9 ps (at most 60); 0 of 6693 pins over
+    figures: setup_slack_ns=0.003912 (func SS) hold_slack_ns=0.005196 (func FF) power_mw=296.61 ir_drop_pct=1.533 drc_violations=0
+    SIGNOFF PASS cbr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst paths in that run: setup at SS from ``s_ids_tvalid`` into
+``u_ingest_ids/words[15].u_capture_gate/u_icg`` (+3.9 ps, 0.7 ps less than
+after the ECO alone, from the later mean that the slower leaves give the
+input budget); hold at FF from ``u_ingest_history/beat_data[96]`` into
+``u_distribution/lanes[1].tiles[0].history_word[21]`` (+5.2 ps); hold at SS
+from ``scan_in[5]`` (+11.0 ps).
+
+An earlier run of the same command, started while signoff/pending still
+held the rows for hold and port skew, read slack (36 of 37 items) and
+clocks (10 of 11) failing only on "nothing fails under the pending row";
+it was stopped and run again with the rows removed.
+
+The flat clock script on this database (``flat_clock.sh --out
+build/flat_clock/p10vt``) reads what it read on the fifth ECO: 619.0 ps
+insertion and 164.3 ps spread at SS, 406.5 ps and 108.1 ps at FF, SRAM
+leads -5.4 to 59.4 ps at SS; every limit missed. The routed and clock
+pictures drawn from this database match the fifth ECO's byte for byte; the
+drop map is redrawn from this run.

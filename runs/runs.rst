@@ -264,11 +264,11 @@ judged with ideal clocks. Area is the placed standard-cell count.
    * - P10
      - top
      - 4e2d1cf (RTL), acc2f14 (flow), T12 views to routing, T14 after
-     - GDS; ECO stage: incremental route stopped (DRT-1231 twice); full route; twice "design has unrouted nets" (the edit's nets had no global route, fixed in a049065); fifth ECO (cc8a638) through and fully signed: 26 checks pass, DRC and gate-level simulation among them
-     - +4.6 (sign-off, fifth ECO; base -6.1)
+     - GDS; ECO stage: incremental route stopped (DRT-1231 twice); full route; twice "design has unrouted nets" (the edit's nets had no global route, fixed in a049065); fifth ECO (cc8a638) through, 26 checks pass; threshold-voltage stage (d9e49cb): SIGNOFF PASS
+     - +3.9 (sign-off, threshold-voltage stage; fifth ECO +4.6; base -6.1)
      - 0
-     - -1.5 (sign-off, fifth ECO, FF, 1 endpoint; base -17.6)
+     - +5.2 (sign-off, threshold-voltage stage, FF; fifth ECO -1.5; base -17.6)
      - 0
      - 0
-     - hold mux on m_out_tready; clocks port skew 46.0 of 44.4 ps at SS after the ECO (41.4 on the base); 0 slew pins (base 156); about 4,965 ECO hold buffers
+     - SIGNOFF PASS (29 checks) at d9e49cb after the threshold-voltage stage (15 leaf clock buffers and 4 flops swapped); port registers 39.4 of 44.4 ps at SS (fifth ECO 46.0, base 41.4); 0 slew pins (base 156); about 4,965 ECO hold buffers
      - p10_top_route

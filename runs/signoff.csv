@@ -19,10 +19,10 @@ cbr_top,core_area_um2,260335
 cbr_top,die_area_um2,266726
 cbr_top,excepted_endpoints,0
 cbr_top,exceptions,2
-cbr_top,hold_slack_ns,-0.001482
+cbr_top,hold_slack_ns,0.005196
 cbr_top,period_ns,0.888889
-cbr_top,power_mw,296.619
-cbr_top,setup_slack_ns,0.004639
+cbr_top,power_mw,296.612
+cbr_top,setup_slack_ns,0.003912
 cbr_top,synth_cells,23005
 cbr_top,timed_endpoints,40766
 cbr_top,wire_length_um,883811

@@ -12,18 +12,18 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 `fakeram7_64x256` strip-buffer SRAMs and 16 placements of one hardened tile,
 `cbr_tile`.
 
-**Status: the tile is signed off, the top is not.** `cbr_tile` (T14)
-reaches `SIGNOFF PASS` with 27 checks: +24.7 ps setup at SS, +4.25 ps hold
-at FF, clock pin slew 54.3 ps at TT against 60, IR drop 0.28%. The top
-(P10, with the hold mux on `m_out_tready`) is routed and through its ECO
-stage without a routing violation. The full sign-off run on the ECO's
-database (at cc8a638) passes 26 checks, DRC, LVS, routing, setup (+4.6 ps
-at SS), slew, IR drop (1.15% against 2.5%), bench, gate-level simulation
-and mutants among them, and misses two items: hold by 1.5 ps at FF on one
-scan lockup latch input, and the port registers' clock skew at SS by
-1.6 ps (46.0 against 44.4 ps), which the ECO's redrawing of the clock
-trunk at the default width caused. Both stand in signoff/pending; the open
-items below give each with its figure.
+**Status: both levels reach `SIGNOFF PASS`.** `cbr_tile` (T14) passes 27
+checks: +24.7 ps setup at SS, +4.25 ps hold at FF, clock pin slew 54.3 ps
+at TT against 60, IR drop 0.28%. `cbr_top` (P10, with the hold mux on
+`m_out_tready`, after its ECO stage and its threshold-voltage stage)
+passes 29 checks in the full sign-off run at d9e49cb: setup +3.9 ps at SS,
+hold +5.2 ps at FF, port registers 39.4 ps from the mean clock arrival at
+SS against 44.4, DRC (258 rules), LVS, routing, gate-level simulation,
+IR drop (1.15% VDD, 1.53% VSS against 2.5%) and power (296.6 mW). P10's
+base was built before the current pre-CTS script (0be85a9), so a build
+from a clean checkout redoes the top from synthesis; that build (P11) is
+under way and not yet signed off, and the flat clock figures still miss
+their limits (open items below).
 
 **RTL freeze** is at commit eb40037. Four changes followed it, each for a
 sign-off result or a review case (the first three in 9f1d323):
@@ -60,14 +60,15 @@ and both mutant proofs ran again and passed.
 | Tile utilization | 52% | 52% at the floorplan; cell area 3,693.0 um2 of a 6,741.6 um2 core routed | T14 sign-off |
 | Tile IR drop | 0.5% | 0.28% | T14 sign-off |
 | Tile power | | 11.30 mW on the bench workload | T14 sign-off |
-| Top timing, func mode | met at every corner | +4.6 ps setup at SS; -1.5 ps hold at FF on 1 endpoint (a scan lockup latch input); before the ECO stage -6.1 ps and -17.6 ps on 109 endpoints (P9: -94.3 ps, -29.5 ps) | P10 fifth ECO, sign-off at cc8a638 |
-| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (258 rules), routing and LVS pass (P9: 22 M4.W.3/M5.W.3 markers at the clock center, fixed in 0be85a9) | P10 fifth ECO, sign-off at cc8a638 |
-| Clock insertion | at most 595 ps at SS | 619.0 ps at SS, 406.5 ps at FF (P10 base: 621.9 ps; P9: 611.9 ps; P4: 882.9 ps) | flat-clock script on P10's fifth ECO with T14 |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 164.3 ps at SS, 108.1 ps at FF, 207.9 ps derated; port group 123.5 ps (P10 base: 164.5 ps; P4: 414.8 ps at SS); sign-off's own clock check: port skew 46.0 of 44.4 ps at SS, fails (P10 base: 41.4 ps, passes) | flat-clock script on P10's fifth ECO; sign-off at cc8a638 |
-| SRAM clock lead | 30 to 50 ps at SS | -9.1 to 59.4 ps at SS, -7.6 to 40.3 ps at FF (extracted) | flat-clock script on P10's fifth ECO |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P10 threshold-voltage stage, sign-off with `--record` at d9e49cb |
+| Top timing, func mode | met at every corner | +3.9 ps setup at SS, +5.2 ps hold at FF; after the ECO stage alone +4.6 ps and -1.5 ps on 1 endpoint; before it -6.1 ps and -17.6 ps on 109 endpoints (P9: -94.3 ps, -29.5 ps) | P10 threshold-voltage stage, sign-off at d9e49cb |
+| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (258 rules), routing and LVS pass (P9: 22 M4.W.3/M5.W.3 markers at the clock center, fixed in 0be85a9) | P10 threshold-voltage stage, sign-off at d9e49cb |
+| Clock insertion | at most 595 ps at SS | 619.0 ps at SS, 406.5 ps at FF (P10 base: 621.9 ps; P9: 611.9 ps; P4: 882.9 ps) | flat-clock script on P10's threshold-voltage stage with T14 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated | 164.3 ps at SS, 108.1 ps at FF, 207.9 ps derated; port group 123.5 ps (P10 base: 164.5 ps; P4: 414.8 ps at SS); sign-off's own clock check: port registers 39.4 ps from the mean at SS against 44.4, passes (fifth ECO: 46.0 ps, fails; P10 base: 41.4 ps) | flat-clock script on P10's threshold-voltage stage (same figures as the fifth ECO); sign-off at d9e49cb |
+| SRAM clock lead | 30 to 50 ps at SS | -5.4 to 59.4 ps at SS, -7.6 to 40.3 ps at FF (extracted; fifth ECO -9.1 ps least at SS) | flat-clock script on P10's threshold-voltage stage |
 | Top hold repair at the tree | hundreds of cells | 2,023 hold cells (P4: 23,040); the ECO stage then added about 4,965 hold buffers at 20 ps of margin | P9 tree stage; P10 fifth ECO |
-| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) | P10 fifth ECO, sign-off at cc8a638 |
-| Top power | | 296.6 mW on the bench workload at TT | P10 fifth ECO, sign-off at cc8a638 |
+| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) | P10 threshold-voltage stage, sign-off at d9e49cb |
+| Top power | | 296.6 mW on the bench workload at TT | P10 threshold-voltage stage, sign-off at d9e49cb |
 | Scan | every chain shifts | 16 chains of 4,167 to 4,309 flops pass | `make scan-sim` on P4 and T5 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
@@ -82,9 +83,9 @@ above the result pins.
 ![cbr_top after placement](doc/images/cbr_top_place.png)
 
 The tile is 76.032 by 93.42 um, with its inputs on the north edge and its
-outputs on the south edge. Below are the routed top after its ECO stage
-(P10, fifth ECO), its routed clock nets alone, its VDD drop map from the
-sign-off run at cc8a638, and the routed tile (T14). The eight M7 feeds come down the
+outputs on the south edge. Below are the routed top after its ECO and
+threshold-voltage stages (P10), its routed clock nets alone, its VDD drop
+map from the sign-off run at d9e49cb, and the routed tile (T14). The eight M7 feeds come down the
 middle of each tile column onto the tiles' center clock pins.
 
 ![cbr_top routed](doc/images/cbr_top_final.png)
@@ -125,7 +126,8 @@ targets, and runs the sign-off early checks of both levels.
 | `make function`, `make coverage` | sign-off lock, design, bench and mutants, and coverage, of `cbr_top` |
 | `make tile-final`, `make tile-abstract TILE_VARIANT=eco TILE_VIEW_STAGE=6_final` | the tile to GDS, then its LEF and Liberty views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top stage by stage, with the tile's views |
-| `make tile-eco`, `make top-eco` | the ECO stage on a level's routed database (slew, hold and setup repair, incremental route), written as the `eco` variant that sign-off and the views read |
+| `make tile-eco`, `make top-eco` | the ECO stage on a level's routed database (slew, hold and setup repair, incremental route), written as the `eco` variant; the tile's is the one that sign-off and the views read |
+| `make top-vt` | the top's threshold-voltage stage on its ECO database (`flow/top/vt_eco.tcl`): leaf clock buffers of port registers outside the clock window and cells on the last hold paths swapped to another threshold voltage of the same layout, no wire moved; written as the `vt` variant that the top's sign-off, pictures, flat clock and views read |
 | `make scan-sim` | scan shift through every chain of both final netlists |
 | `make flat-clock`, `make tile-clock` | clock insertion and skew of both levels flat, or of the tile alone |
 | `make images`, `make images-final`, `make images-clock` | layout pictures of both levels, placed or routed, and the top's routed clock nets |
@@ -154,7 +156,13 @@ the databases before a full run.
 
 ## Open items
 
-- The top is not signed off, so release 1.0 is not named.
+- Release 1.0 is not named. Both levels pass sign-off, but the top's
+  signed-off database (P10) comes from a base built before the current
+  pre-CTS script (0be85a9, the trunk at the default width with double
+  spacing), so `make signoff` on a clean checkout rebuilds the top from
+  synthesis with different trees. That build (P11, in a work folder of its
+  own) was started and had not reached its ECO stage when this was
+  written; `signoff run --release` has not been run.
 - The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
   kept for flat timing at the top. The buffer that T14's ECO added for
   `u_outbuf/out_valid`'s clock loads the ungated flops' clock net; a second
@@ -191,19 +199,17 @@ the databases before a full run.
   the flow's own extraction still reads -5.8 ps there (record P10), so the
   margin is thin. The structural fix is the hold-mux pattern of review row
   R5 for the ingest, an RTL change with a full top run, not made.
-- Hold: one endpoint misses by 1.5 ps at FF on the fifth ECO's database,
-  `u_merge/words[15].head[28]` into `u_tile_15_scan_lockup/D`. The ECO
-  repairs hold on estimated wires (to 20 ps, and 30 ps at the SRAM
-  inputs); a session on the routed database read +8.6 ps there with the
-  launching flop swapped to its regular-Vt variant (setup from it
-  +275.9 ps at SS). That swap is not yet a scripted stage (pending row).
-- The port registers' clock skew at SS is 46.0 ps against 44.4 after the
-  ECO, 41.4 ps on P10's base (pending row). P10's base predates 0be85a9
-  and carries the double-width trunk rule that breaks the kit's width
-  rule, so the ECO's detailed route takes the rule off and redraws those
-  25 clock nets at the default width; the tree was balanced with the
-  wider wires. A top built from the current pre-CTS script balances at the
-  default width; that run (about five hours) was not made.
+- Hold and port-register skew, the two misses of P10's fifth ECO, are
+  closed by the threshold-voltage stage (`make top-vt`, record P10): 15
+  ingest leaf clock buffers one step slower moved the earliest port
+  register from -46.0 to -39.4 ps of the mean at SS (window 44.4 ps), and
+  four launching flops swapped to their regular-Vt twins moved hold at FF
+  from -1.5 to +5.2 ps. The stage's own aim, 6 ps inside the window, is
+  missed by 1.0 ps: the two earliest leaves are regular-Vt already and it
+  goes no higher in the tree. The double-width trunk rule that the ECO's
+  route took off 25 clock nets of P10's base (46.0 ps against 41.4 ps on
+  the base) is the cause of the early registers; a base built from the
+  current pre-CTS script balances at the default width (P11, above).
 - The top's ECO stage completes since a049065 (record P10). Two runs
   before had ended with "design has unrouted nets": the edit's new nets
   had no global route, because the edit ran outside an incremental global
@@ -214,15 +220,14 @@ the databases before a full run.
   repair adds about 4,965 buffers at 20 ps of margin, the margin that the
   estimate error on new wires called for (SRAM inputs repaired to 10 ps
   read -10.5 ps at FF after the first full ECO's route).
-- The full sign-off run at cc8a638 (12 jobs, 42 minutes, DRC last) ran
-  every check on the top, and all but clocks and slack pass, gate-level
-  simulation (22 items), bench, coverage, mutants and DRC (258 rules)
-  among them. Electrical failed there only on the pending slew row, which
-  no pin fails any more; the row is gone.
-- The top's hand-off views were built from the fifth ECO's database
-  (`flow/handoff/handoff.sh --level top`) and read back (13 files); the
-  manifest names the commit as cc8a638 with uncommitted record files, and
-  the run as unnamed. They are rebuilt from the signed-off database when
-  the top closes.
+- The full sign-off run at d9e49cb (8 jobs beside a top route, 73
+  minutes, DRC last) gave `SIGNOFF PASS` for the top with 29 checks;
+  signoff/pending is empty. A run started before the two pending rows were
+  removed read slack and clocks passing and failed each on its stale row,
+  and was stopped.
+- The top's hand-off views were built from the threshold-voltage stage's
+  database (`flow/handoff/handoff.sh --level top`) and read back (13
+  files); the manifest names the commit as d9e49cb with uncommitted
+  record files, and the run as unnamed.
 - `scan_en` is untimed in both sign-off modes, which hold it by case
   analysis; the integration notes give its timing.
