@@ -15,7 +15,9 @@ import scan_chains
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
-RESULTS = "build/%s/results/asap7/%s/eco/6_final.v"
+# The tile's final netlist is its ECO stage's; the top's, its
+# threshold-voltage stage's, which follows its ECO stage
+RESULTS = "build/%s/results/asap7/%s/%s/6_final.v"
 CHAINS = 16
 EXTRA = 64
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -38,8 +40,8 @@ def log(message):
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the netlists.")
     parser.add_argument("--level", choices=("tile", "top", "all"), default="all")
-    parser.add_argument("--tile-netlist", default=os.path.join(ROOT, RESULTS % ("tile", "cbr_tile")))
-    parser.add_argument("--top-netlist", default=os.path.join(ROOT, RESULTS % ("top", "cbr_top")))
+    parser.add_argument("--tile-netlist", default=os.path.join(ROOT, RESULTS % ("tile", "cbr_tile", "eco")))
+    parser.add_argument("--top-netlist", default=os.path.join(ROOT, RESULTS % ("top", "cbr_top", "vt")))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "scan_sim"))
     parser.add_argument("--tile-simulator", choices=("icarus", "verilator"), default="icarus")
     parser.add_argument("--top-simulator", choices=("icarus", "verilator"), default="verilator")
@@ -372,7 +374,8 @@ def run(args):
     require_file(args.tile_netlist)
     if "top" in levels:
         require_file(args.top_netlist)
-    for name in SIM_MODELS:
+    # The clock gates of drive 2 to 5 share one model file
+    for name in ("ICGx1_ASAP7_75t_L", "ICGx2_5_ASAP7_75t_L", "fakeram7_64x256"):
         require_file(os.path.join(ROOT, "sim", name + ".v"))
 
     # Read the netlists and the cells they use
