@@ -155,6 +155,12 @@ module scan_top_tb;
         for (cycle = 0; cycle < total; cycle = cycle + 1) begin
             #1;
             scan_in = $random(seed);
+            // The bit that each chain's last flop holds when shifting ends
+            // reads 1 at scan_out, so that a scan_out gate that stops
+            // gating shows at once when scan_en falls
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                if (cycle == total - length[chain])
+                    scan_in[chain] = ~polarity[chain][0];
             sent[cycle] = scan_in;
             randomize_inputs;
             #4 clk = 1'b1;
@@ -182,8 +188,14 @@ module scan_top_tb;
             #4 clk = 1'b0;
         end
 
-        // Back to functional mode with the chains full of data
+        // Back to functional mode with the chains full of data; before the
+        // next edge every last flop still holds a 1 for its scan_out
         scan_en = 1'b0;
+        #1;
+        if (scan_out !== 16'd0) begin
+            gated_errors = gated_errors + 1;
+            $display("ERROR scan_en fell: scan_out %b, expected 0", scan_out);
+        end
         $display("scan_en 0 for %0d cycles", IDLE_CYCLES);
         run_gated(IDLE_CYCLES);
 
