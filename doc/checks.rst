@@ -27,7 +27,13 @@ inverters, the lockup latch and the tile's chain, and takes each chain's
 length and polarity from that trace. With ``scan_en`` at 1 it then clocks
 a random pattern of the chain's length plus 64 bits through every chain
 and compares each ``scan_out`` with its ``scan_in`` delayed by the chain
-length. With ``scan_en`` at 0 every ``scan_out`` must stay 0. The tile runs
+length. With ``scan_en`` at 0 every ``scan_out`` must stay 0; at the top
+the pattern leaves a bit in each chain's last flop that reads 1 at
+``scan_out``, and ``scan_out`` is checked as ``scan_en`` falls, before the
+next edge, so that a gate that stops gating shows even where the last
+flop captures 0 in functional mode (on P10's netlist it does, and the
+forced-open gate passed before this check). The final netlists are the
+tile's ``eco`` and the top's ``vt`` variant. The tile runs
 in Icarus Verilog (four-state) and the top in Verilator. Cell models come
 from the kit's Liberty files. ``make scan-sim-broken`` runs it on netlist
 copies with two links swapped, one scan enable tied low and one output

@@ -69,7 +69,7 @@ and both mutant proofs ran again and passed.
 | Top hold repair at the tree | hundreds of cells | 2,023 hold cells (P4: 23,040); the ECO stage then added about 4,965 hold buffers at 20 ps of margin | P9 tree stage; P10 fifth ECO |
 | Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) | P10 threshold-voltage stage, sign-off at d9e49cb |
 | Top power | | 296.6 mW on the bench workload at TT | P10 threshold-voltage stage, sign-off at d9e49cb |
-| Scan | every chain shifts | 16 chains of 4,161 to 4,265 flops pass (P4 and T5: 4,167 to 4,309) | `make scan-sim` on P10 after its threshold-voltage stage and T14, at be46df1 |
+| Scan | every chain shifts | 16 chains of 4,161 to 4,265 flops pass (P4 and T5: 4,167 to 4,309) | `make scan-sim` on P10 after its threshold-voltage stage and T14, at a2ec909, whose bench also checks `scan_out` as `scan_en` falls; `make scan-sim-broken` fails on all three broken copies there |
 
 Run names refer to the records in [runs/](runs/runs.rst).
 
