@@ -272,3 +272,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - SIGNOFF PASS (29 checks) at d9e49cb after the threshold-voltage stage (15 leaf clock buffers and 4 flops swapped); port registers 39.4 of 44.4 ps at SS (fifth ECO 46.0, base 41.4); 0 slew pins (base 156); about 4,965 ECO hold buffers
      - p10_top_route
+   * - P11
+     - top
+     - 0e022a2 (flow through the ECO stage), T14 views
+     - GDS; ECO stage (route clean); clean-checkout reproduction of the flow
+     - -68.7 (flow, after the ECO; base -29.0)
+     - -722.6 (flow)
+     - +1.1 (flow, FF, after the ECO)
+     - 0
+     - 0
+     - tree clocks m_out_tvalid 93 ps before the port reference; merge entry gates lead the tile branch; not judged at the tree stage; no sign-off run
+     - p11_top_route

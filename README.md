@@ -21,8 +21,9 @@ hold +5.2 ps at FF, port registers 39.4 ps from the mean clock arrival at
 SS against 44.4, DRC (258 rules), LVS, routing, gate-level simulation,
 IR drop (1.15% VDD, 1.53% VSS against 2.5%) and power (296.6 mW). P10's
 base was built before the current pre-CTS script (0be85a9), so a build
-from a clean checkout redoes the top from synthesis; that build (P11) is
-under way and not yet signed off, and the flat clock figures still miss
+from a clean checkout redoes the top from synthesis; that build (P11)
+misses setup after its ECO stage, so `make signoff` on a clean checkout
+does not yet reproduce the pass, and the flat clock figures still miss
 their limits (open items below).
 
 **RTL freeze** is at commit eb40037. Four changes followed it, each for a
@@ -161,8 +162,12 @@ the databases before a full run.
   pre-CTS script (0be85a9, the trunk at the default width with double
   spacing), so `make signoff` on a clean checkout rebuilds the top from
   synthesis with different trees. That build (P11, in a work folder of its
-  own) was started and had not reached its ECO stage when this was
-  written; `signoff run --release` has not been run.
+  own, record P11) routes clean and through its ECO stage, but the flow
+  reads setup -68.7 ps at SS after the ECO (-29.0 ps before it): its tree
+  clocks the port register `u_merge/m_out_tvalid` 93 ps before the port
+  budgets' reference register, and the merge's entry gates lead the tile
+  branch by about 30 ps more than in P10. P11's tree was not judged at the
+  tree stage before routing. `signoff run --release` has not been run.
 - The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
   kept for flat timing at the top. The buffer that T14's ECO added for
   `u_outbuf/out_valid`'s clock loads the ungated flops' clock net; a second
