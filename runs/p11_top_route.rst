@@ -64,17 +64,55 @@ the detailed route ran beside a CI rehearsal)::
     eco: hold WNS fast (ps)              -17.7        1.1
     eco: slew violations                   204          2
 
-Setup is worse after the ECO, on the flow's extraction of the new route.
-The worst path runs from ``rst_n`` through ``u_reset`` and a long wire
-(``u_merge/wire27305``, 33.4 fF) into an AOI21x1 (165.5 ps) and
-``u_merge/m_out_tvalid``, whose clock arrives at 459.5 ps at SS, 93 ps
-before the reference register of the port budgets (552.7 ps). On P10's
-signed-off database sign-off read the same flop 19 ps before the mean
-(512.9 against 532.1 ps). So P11's tree clocks ``m_out_tvalid``, a port
-register, far outside the port window, and the merge's entry gates lead
-the tile branch by more than in P10: both come from the tree, not from the
-route. The tree stage of P11 was not judged before routing, against the
-project's rule to route only a tree that meets its window; P11 was started
-as a reproduction of the committed flow. Next: read P11's clock-tree
-arrivals of the merge band (``m_out_tvalid`` and the entry gates) at the
-tree stage and balance them there, then route again.
+Setup is worse after the ECO. The worst path runs from ``rst_n`` through
+``u_reset/_2_``, the slew repair's wire buffer ``u_merge/wire27305``
+(33.4 fF of wire) and an AOI21x1 whose arrival grows by 165.5 ps, into
+``u_merge/m_out_tvalid``. Before the ECO the worst endpoint was a merge
+entry gate at -29.0 ps (the base's report shows only the worst path, so
+this path's own slack before the ECO was not read); the ECO's first
+setup-repair row, which follows its slew repair at 30% margin and times
+estimated wires, reads this endpoint worst at -71.7 ps, and the setup
+repair ends at -67.1 ps. The slew repair's wire buffer on that net is the
+likely cause, not yet shown by a session that times the path before and
+after it. The
+clock is not the cause here: sign-off reads ``m_out_tvalid`` 21.8 ps
+before the port budgets' reference register (P10: 19.2 ps). The second
+class, the merge's entry gates fed from ``u_tile_0/out_valid`` (-29.0 ps
+before the ECO), does come from the tree: the tile branch arrives 13.6 ps
+after the merge branch in P11 and 4.4 ps before it in P10, and the gates'
+clock leads their flops.
+
+P11's tree was not judged at the tree stage before routing, against the
+project's rule to route only a tree that meets its window; P11 was
+started as a reproduction of the committed flow.
+
+Threshold-voltage stage and sign-off
+------------------------------------
+
+``make top-vt TOP_CORES=8`` on P11's ECO (49 s of swaps)::
+
+    vt_eco: port registers before, worst -42.3 ps from the mean (u_ingest_color/beat_valid$_SDFF_PN0_/CLK at slow)
+    vt_eco: round 1 swapped 1 leaf clock buffers, worst now -37.1 ps
+    vt_eco: 1 cells swapped for hold, 0 endpoints still under 5 ps
+    vt_eco: after, setup -68.7 ps at slow, hold 31.7 ps at slow, hold 8.7 ps at fast, 2 slew and 0 capacitance violations
+
+``signoff run signoff/cbr_top.toml -j 8 --only slack,clocks --out
+build/signoff/cbr_top_p11`` in P11's work folder::
+
+    FAIL  slack   fail setup/func/SS: -0.067164 ns (at least 0), rst_n to u_merge/m_out_tvalid$_DFF_P_/D; 29 of 19883 endpoints miss, by 0.7211 ns in all
+    FAIL  clocks  fail port_skew/func/SS/clk: 0.045157 ns (at most 0.044444), u_distribution/lanes[5].tiles[0].col_a[14]$_DFF_P_/CLK at 0.56, mean 0.5148; 1 of 2043 port registers over
+    figures: setup_slack_ns=-0.067164 hold_slack_ns=0.008749
+
+The port register that sign-off finds late is not in the stage's group:
+the stage takes the port registers from the functional inputs and leaves
+out ``rst_n`` and the ``scan_in`` ports, while sign-off counts every
+register on a path from a port that case analysis does not hold (2043
+against the stage's 2034 registers), and the first flop of a scan chain
+is one. The stage's group is to follow sign-off's: every input but the
+clock and ``scan_en``. Not changed here, since the change would make the
+signed-off P10 database stale against the committed stage.
+
+Next: keep the slew repair from stretching the reset and handshake nets
+into the merge's output flops (or repair setup after it on those nets),
+and balance the tile and merge branches at the tree stage, judged there,
+before routing P11 again.

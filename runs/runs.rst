@@ -275,11 +275,11 @@ judged with ideal clocks. Area is the placed standard-cell count.
    * - P11
      - top
      - 0e022a2 (flow through the ECO stage), T14 views
-     - GDS; ECO stage (route clean); clean-checkout reproduction of the flow
+     - GDS; ECO and threshold-voltage stages (route clean); clean-checkout reproduction of the flow
      - -68.7 (flow, after the ECO; base -29.0)
      - -722.6 (flow)
      - +1.1 (flow, FF, after the ECO)
      - 0
      - 0
-     - tree clocks m_out_tvalid 93 ps before the port reference; merge entry gates lead the tile branch; not judged at the tree stage; no sign-off run
+     - sign-off slack (partial, after the threshold-voltage stage): setup -67.2 ps at SS, rst_n into m_out_tvalid through the ECO's slew-repair wire buffer; port skew 45.2 of 44.4 ps on a scan chain's first flop; merge entry gates lead the tile branch; tree not judged at the tree stage
      - p11_top_route

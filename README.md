@@ -162,11 +162,17 @@ the databases before a full run.
   pre-CTS script (0be85a9, the trunk at the default width with double
   spacing), so `make signoff` on a clean checkout rebuilds the top from
   synthesis with different trees. That build (P11, in a work folder of its
-  own, record P11) routes clean and through its ECO stage, but the flow
-  reads setup -68.7 ps at SS after the ECO (-29.0 ps before it): its tree
-  clocks the port register `u_merge/m_out_tvalid` 93 ps before the port
-  budgets' reference register, and the merge's entry gates lead the tile
-  branch by about 30 ps more than in P10. P11's tree was not judged at the
+  own, record P11) routes clean and through its ECO and threshold-voltage
+  stages, but sign-off's slack check reads setup -67.2 ps at SS on 29
+  endpoints (-29.0 ps in the flow before the ECO): the worst path runs
+  from `rst_n` through a wire buffer of the ECO's slew repair into
+  `u_merge/m_out_tvalid` (-71.7 ps on estimated wires right after that
+  repair, the likely cause, not yet shown in a session), and the tree
+  brings the tile branch 13.6 ps after the merge branch, whose entry gates
+  lead their flops (P10: 4.4 ps before). Its clocks check also misses by
+  0.7 ps, on a scan chain's first flop that the threshold-voltage stage
+  does not count as a port register (the stage leaves out `rst_n` and the
+  `scan_in` ports, sign-off does not). P11's tree was not judged at the
   tree stage before routing. `signoff run --release` has not been run.
 - The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
   kept for flat timing at the top. The buffer that T14's ECO added for
