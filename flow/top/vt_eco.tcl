@@ -131,23 +131,19 @@ figures before
 # Port registers
 ################################################################
 
-# The port registers: every flop whose data comes from a functional input
-# port, every flop that drives an output port, and every clock gate whose
-# enable comes from an input port; the clock, reset, scan_en and scan ports
-# are not functional
-set functional_inputs {}
+# The port registers, as sign-off's clocks check counts them: every flop
+# on a path from an input port, every flop that drives an output port, and
+# every clock gate whose enable comes from an input port.  Only the clock
+# and scan_en, which case analysis holds, are left out; rst_n and the
+# scan_in ports are in, since a scan chain's first flop is on a port path
+set port_inputs {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name ni [list $clock_name rst_n scan_en] && ![string match scan_in* $name]} {
-        lappend functional_inputs $port
+    if {$name ni [list $clock_name scan_en]} {
+        lappend port_inputs $port
     }
 }
-set functional_outputs {}
-foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-        lappend functional_outputs $port
-    }
-}
+set port_outputs [all_outputs]
 # Flops, latches and clock gates of the kit all take their clock on CLK
 proc clock_pin_of {inst_name} {
     if {[get_pins -quiet $inst_name/CLK] ne ""} {
@@ -156,7 +152,7 @@ proc clock_pin_of {inst_name} {
     return ""
 }
 set port_pins {}
-foreach pin [get_fanout -from $functional_inputs -flat -endpoints_only] {
+foreach pin [get_fanout -from $port_inputs -flat -endpoints_only] {
     set inst [get_cells -of_objects $pin]
     if {[get_property $inst is_macro]} {
         continue
@@ -166,7 +162,7 @@ foreach pin [get_fanout -from $functional_inputs -flat -endpoints_only] {
         lappend port_pins $clock_pin
     }
 }
-foreach pin [get_fanin -to $functional_outputs -flat -startpoints_only] {
+foreach pin [get_fanin -to $port_outputs -flat -startpoints_only] {
     if {[string match */CLK [get_full_name $pin]]} {
         set inst [get_cells -of_objects $pin]
         if {![get_property $inst is_macro]} {
