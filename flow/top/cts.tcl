@@ -213,6 +213,163 @@ for {set step 0} {$step < 60} {incr step} {
 detailed_placement
 puts "cts.tcl: $delay_count balancing buffers at the clock center"
 
+# Trim the branches at the clock center
+# The insertions above stop within half a buffer step of the first latest
+# branch, on buffers that overlap until they are legalized, and each one
+# moves the other branches through the center's load. In P11 the loop left
+# the tiles at 601.4 ps and the merge at 587.8 ps at SS (the tiles had read
+# 573.4 ps two insertions before), and the merge's entry gates, whose
+# enables come from the tiles' out_valid through the merge band, read
+# -29.0 ps of setup at the ECO's start. After legalizing, each round
+# estimates the wires again, and every branch more than TOP_TRIM_TOLERANCE
+# ps off its aim swaps one cell of its delay chain for the kit buffer whose
+# measured change at the branch root's output comes closest to the miss; a
+# miss beyond the slowest swap gets one more delay buffer. The aim is the
+# first round's latest branch less its offset, plus the branch's own
+# offset (TOP_BRANCH_OFFSETS). Unless given, the tiles are aimed 20 ps
+# before the other branches and the merge 4 ps after them: the tiles' flops
+# are not among the top's registers that the port budgets count from, and
+# P11's sign-off read the distribution's paths into the tiles at +55.8 ps
+# of setup and the tiles' paths into the merge at +26.1 ps of hold at FF,
+# while the merge's registers sat at the mean of all registers and the
+# earliest ingest registers 37 ps before it.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set trim_tolerance [setting TOP_TRIM_TOLERANCE 2.0]
+set branch_offsets [setting TOP_BRANCH_OFFSETS {tiles -20 merge 4}]
+set trim_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f} {
+    foreach vt {SL L R} {
+        lappend trim_masters ${size}_ASAP7_75t_$vt
+    }
+}
+# The root of each branch, which the delay chain ends in
+set branch_roots [dict create tiles [[$::tile_branch getInst] getName]]
+foreach band $::band_roots {
+    dict set branch_roots [lindex $band 0] [[[lindex $band 1] getInst] getName]
+}
+proc delay_chain {first root} {
+    set chain {}
+    set cell [[ord::get_db_block] findInst $first]
+    while {[$cell getName] ne $root} {
+        lappend chain [$cell getName]
+        set next ""
+        foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            error "cts.tcl: the delay chain from $first does not reach $root"
+        }
+        set cell $next
+    }
+    return $chain
+}
+proc root_arrival {root} {
+    return [get_property [get_pins $root/Y] arrival_max_rise]
+}
+# The swaps change the master in the database, which the timer follows. In
+# the first trial of this trim the resizer's replace_cell stopped on
+# EST-0104 (inconsistent parasitics state) in the second round, after the
+# first round's swaps had been legalized; a session on P11's ECO database
+# did not repeat it, so the cause was not found.
+proc swap_master {cell master} {
+    set inst [[ord::get_db_block] findInst $cell]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+set trim_swaps 0
+set trim_inserts 0
+for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {name cell} $::branch_cells {
+        dict set arrivals $name [branch_arrival $name $tile_pins $tile_insertion]
+    }
+    # The aims stay where the first round puts them: chasing the latest
+    # branch each round, one swap that overshot its aim by 7 ps raised
+    # every other branch after it
+    if {$round == 0} {
+        set base -1e9
+        dict for {name arrival} $arrivals {
+            set offset [expr {[dict exists $branch_offsets $name] ? [dict get $branch_offsets $name] : 0.0}]
+            set base [expr {max($base, $arrival - $offset)}]
+        }
+    }
+    set misses [dict create]
+    dict for {name arrival} $arrivals {
+        set offset [expr {[dict exists $branch_offsets $name] ? [dict get $branch_offsets $name] : 0.0}]
+        dict set misses $name [expr {$base + $offset - $arrival}]
+    }
+    puts "cts.tcl: trim round $round, branch arrivals [dict map {name arrival} $arrivals {format %.1f $arrival}],\
+        misses [dict map {name miss} $misses {format %.1f $miss}]"
+    set moved 0
+    dict for {name miss} $misses {
+        if {abs($miss) <= $trim_tolerance} {
+            continue
+        }
+        set root [dict get $branch_roots $name]
+        set chain [delay_chain [dict get $::branch_cells $name] $root]
+        set before [root_arrival $root]
+        set best ""
+        set best_error [expr {abs($miss)}]
+        set best_change 0.0
+        set slowest 0.0
+        foreach cell $chain {
+            set master [get_property [get_cells $cell] ref_name]
+            foreach candidate $trim_masters {
+                if {$candidate eq $master} {
+                    continue
+                }
+                swap_master $cell $candidate
+                set change [expr {[root_arrival $root] - $before}]
+                swap_master $cell $master
+                set slowest [expr {max($slowest, $change)}]
+                if {abs($miss - $change) < $best_error} {
+                    set best [list $cell $candidate]
+                    set best_error [expr {abs($miss - $change)}]
+                    set best_change $change
+                }
+            }
+        }
+        if {$miss > $slowest + $trim_tolerance} {
+            # Beyond every swap: one more delay buffer ahead of the chain
+            set first [dict get $::branch_cells $name]
+            set buffer_name clk_${name}_trim_$trim_inserts
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $first/A]] \
+                -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+            set trim_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $first/A]]]
+            $trim_net setSigType CLOCK
+            set trim_cell [group_driver $trim_net]
+            [[$trim_cell findITerm A] getNet] setSigType CLOCK
+            dict set ::branch_cells $name [$trim_cell getName]
+            incr trim_inserts
+            incr moved
+            puts [format "cts.tcl: %s %.1f ps early, one more delay buffer %s" $name $miss [$trim_cell getName]]
+        } elseif {$best ne ""} {
+            lassign $best cell candidate
+            swap_master $cell $candidate
+            incr trim_swaps
+            incr moved
+            puts [format "cts.tcl: %s %.1f ps off, %s to %s (%.1f ps at the root)" $name $miss $cell $candidate $best_change]
+        }
+    }
+    detailed_placement
+    if {!$moved} {
+        break
+    }
+}
+estimate_parasitics -placement
+set arrivals [dict create]
+dict for {name cell} $::branch_cells {
+    dict set arrivals $name [format %.1f [branch_arrival $name $tile_pins $tile_insertion]]
+}
+puts "cts.tcl: $trim_swaps trim swaps and $trim_inserts more delay buffers, branch arrivals after legalizing $arrivals"
+
 # Report the branches at FF as well
 # The early arrival is the fast corner's, and the tile adds its fast view's
 # insertion.
