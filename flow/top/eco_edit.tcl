@@ -1,5 +1,5 @@
-# Top ECO edit: split the capture-gate enables and keep hold buffers off the
-# handshake trunks
+# Top ECO edit: split the capture-gate enables, repeat the long wires from
+# rst_n, and keep hold buffers off the handshake trunks
 #
 # Sourced by eco.tcl after the base figures and before the repairs; it sets
 # ::eco_edits to the number of cells added.
@@ -21,7 +21,10 @@
 #    net kept the base's extracted parasitics, which hold no wire to the
 #    copy's pin, and the copy's new net has none.)
 #
-# 2. Handshake trunks. In the first full ECO of P10 the hold repair put a
+# 2. Port-closing wires. The logic from rst_n to the registers that it
+#    closes gets repeaters on its long wires (section 2 below).
+#
+# 3. Handshake trunks. In the first full ECO of P10 the hold repair put a
 #    BUFx2 (38 ps at SS) on the buffered trunk of m_out_tready ahead of its
 #    fan-out to 132 merge registers, whose setup then read -34.3 ps. The
 #    repair weighs setup on estimated wires for the nets it touches. The
@@ -31,6 +34,7 @@
 
 set fanout_limit [expr {[env_var_exists_and_non_empty ECO_ENABLE_FANOUT] ? $::env(ECO_ENABLE_FANOUT) : 4}]
 set ::eco_edits 0
+set enable_copies 0
 # Nets marked dont_touch here; flow/top/groute.tcl releases them after the
 # repairs.
 set ::eco_dont_touch_nets {}
@@ -130,13 +134,117 @@ dict for {name enables} $drivers {
         lappend ::eco_dont_touch_nets $touched
     }
     incr ::eco_edits
+    incr enable_copies
     puts [format "eco_edit.tcl: %s (%s) drove %d enables; %d of them, centroid (%.1f, %.1f) um, now on %s beside it, fed from %s" \
               $name [$master getName] [llength $enables] [llength $far] \
               [expr {$far_x / $microns}] [expr {$far_y / $microns}] $copy_name [$input getName]]
 }
+
+# 2. Repeat the long wires of the port-closing logic
+# ports_open, the AND of rst_n with the reset pipeline, closes the stream
+# ports from the first low sample of rst_n; it crosses the die from the
+# reset port at the north edge to the output register at the south. In
+# P11's base its last wire ran 204 um from a BUFx16f into the AOI21 ahead
+# of u_merge/m_out_tvalid, with 290 ps of slew and 95.7 ps of wire delay
+# there (-3.9 ps of setup at SS on the flow's extraction), and the ECO's
+# slew repair put one BUFx6f 43 um from that driver, which left 161 um
+# behind it: -67.2 ps at sign-off. A session on P11's ECO database read
+# the path move from -92.1 to -66.4 ps on placement estimates with two
+# repeaters behind that buffer. Every load in the logic from rst_n up
+# to the registers that is further than 1.25 times ECO_REPEAT_UM (80 unless
+# given) from its driver gets BUFx12f repeaters at equal steps on the
+# straight line between them, inserted from the load back toward the
+# driver; the repairs leave the new nets alone.
+set repeat_step [expr {[env_var_exists_and_non_empty ECO_REPEAT_UM] ? $::env(ECO_REPEAT_UM) : 80.0}]
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reset_loads {}
+set queue [list [[$block findBTerm rst_n] getNet]]
+set seen [dict create]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend reset_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] ne "CORE" || [regexp {^(SDFH|DFF|DLL|ICG)} [$master getName]]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+if {[dict size $seen] > 200} {
+    error "eco_edit.tcl: the logic from rst_n to the registers holds [dict size $seen] nets, more than the 200 expected"
+}
+set repeaters 0
+# Names, not objects: an insertion replaces the load's pin object
+foreach pair $reset_loads {
+    lassign $pair load_name pin_name
+    set load [[$block findInst $load_name] findITerm $pin_name]
+    set net [$load getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        # The port's own net: its input buffer sits at the port
+        continue
+    }
+    lassign [iterm_xy $driver] driver_x driver_y
+    lassign [iterm_xy $load] load_x load_y
+    set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $microns}]
+    if {$length <= 1.25 * $repeat_step} {
+        continue
+    }
+    set steps [expr {int(ceil($length / $repeat_step))}]
+    set driver_name [[$driver getInst] getName]
+    # insert_buffer names a new cell inside its load's module, so each repeater
+    # is found as the driver of its load's net
+    set current_inst $load_name
+    set current_pin $pin_name
+    set names {}
+    for {set k 1} {$k < $steps} {incr k} {
+        set fraction [expr {double($k) / $steps}]
+        set x [expr {($load_x + $fraction * ($driver_x - $load_x)) / $microns}]
+        set y [expr {($load_y + $fraction * ($driver_y - $load_y)) / $microns}]
+        set name "reset_repeat_$repeaters"
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [get_pins $current_inst/$current_pin]] \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        set repeater [[driver_of [[[$block findInst $current_inst] findITerm $current_pin] getNet]] getInst]
+        set current_inst [$repeater getName]
+        set current_pin A
+        lappend names $current_inst
+        incr repeaters
+        incr ::eco_edits
+    }
+    # Marked only once the chain is built: no buffer goes in ahead of a pin
+    # on a dont_touch net
+    foreach name $names {
+        set repeater [$block findInst $name]
+        foreach touched [list [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]] {
+            if {![$touched isDoNotTouch]} {
+                $touched setDoNotTouch 1
+                lappend ::eco_dont_touch_nets $touched
+            }
+        }
+    }
+    puts [format "eco_edit.tcl: %s to %s, %.0f um, %d repeaters (%s)" $driver_name \
+              $load_name $length [expr {$steps - 1}] [join $names " "]]
+}
+puts "eco_edit.tcl: [llength $reset_loads] loads in the logic from rst_n, $repeaters repeaters"
 log_cmd global_route -end_incremental
 
-# 2. Keep hold buffers off the handshake trunks
+# 3. Keep hold buffers off the handshake trunks
 set protected 0
 foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
     set bterm [$block findBTerm $port]
@@ -169,9 +277,9 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
         }
     }
 }
-puts "eco_edit.tcl: $::eco_edits enable drivers copied, $protected handshake and reset trunk nets kept from hold buffers"
+puts "eco_edit.tcl: $enable_copies enable drivers copied, $protected handshake and reset trunk nets kept from hold buffers"
 
-# 3. Hold margin at the SRAM data inputs
+# 4. Hold margin at the SRAM data inputs
 # In the first full ECO of P10, SRAM data inputs (wd_in) repaired to 10 ps
 # on estimated wires read down to -10.5 ps at FF after the detailed route,
 # while the rest of the block kept its margin but for 5 endpoints. Repairing
