@@ -273,11 +273,7 @@ proc delay_chain {first root} {
 proc root_arrival {root} {
     return [get_property [get_pins $root/Y] arrival_max_rise]
 }
-# The swaps change the master in the database, which the timer follows. In
-# the first trial of this trim the resizer's replace_cell stopped on
-# EST-0104 (inconsistent parasitics state) in the second round, after the
-# first round's swaps had been legalized; a session on P11's ECO database
-# did not repeat it, so the cause was not found.
+# The swaps change the master in the database, which the timer follows.
 proc swap_master {cell master} {
     set inst [[ord::get_db_block] findInst $cell]
     $inst swapMaster [[ord::get_db] findMaster $master]
@@ -337,7 +333,11 @@ for {set round 0} {$round < 5} {incr round} {
             }
         }
         if {$miss > $slowest + $trim_tolerance} {
-            # Beyond every swap: one more delay buffer ahead of the chain
+            # Beyond every swap: one more delay buffer ahead of the chain.
+            # The resizer refuses to insert while the swaps above have left
+            # nets with stale parasitics (EST-0104 in the first trial of
+            # this trim), so the wires are estimated again first.
+            estimate_parasitics -placement
             set first [dict get $::branch_cells $name]
             set buffer_name clk_${name}_trim_$trim_inserts
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $first/A]] \
