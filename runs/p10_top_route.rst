@@ -470,3 +470,21 @@ insertion and 164.3 ps spread at SS, 406.5 ps and 108.1 ps at FF, SRAM
 leads -5.4 to 59.4 ps at SS; every limit missed. The routed and clock
 pictures drawn from this database match the fifth ECO's byte for byte; the
 drop map is redrawn from this run.
+
+The stage's port group was then made to follow sign-off's (11d39d3: every
+register on a path from an input but ``clk`` and ``scan_en``, and every
+register that drives an output). ``make top-vt TOP_CORES=4`` on the fifth
+ECO at 11d39d3 counts 2091 clock pins, 2043 of them with a register arrival
+(sign-off counts 2043), and makes the same swaps as before::
+
+    vt_eco: 2091 port register clock pins, 48 of them with no register arrival
+    vt_eco: port registers before, worst -46.0 ps from the mean (u_ingest_ids/beat_data[506]$_DFF_P_/CLK at slow)
+    vt_eco: round 1 swapped 15 leaf clock buffers, worst now -39.4 ps (u_ingest_ids/beat_data[506]$_DFF_P_/CLK at slow)
+    vt_eco: 4 cells swapped for hold, 0 endpoints still under 5 ps
+    vt_eco: after, setup -5.8 ps at slow, hold 13.6 ps at slow, hold 5.2 ps at fast, 0 slew and 0 capacitance violations
+
+The full sign-off run again on that database (``signoff run
+signoff/cbr_top.toml -j 8 --record --out build/signoff/cbr_top``, started
+right after 11d39d3, 93 minutes beside P12's tree stage and detailed route) gives the
+same figures: SIGNOFF PASS cbr_top, 29 checks, setup +3.9 ps at SS, hold
++5.2 ps at FF, port registers 39.4 of 44.4 ps at SS, power 296.61 mW.
