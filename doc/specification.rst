@@ -788,7 +788,13 @@ trunk:
 Latency is matched between the branches at the clock center with as few
 buffers as possible, and never by delay cells at the leaves. Tile flip-flops
 count at their pin's arrival plus the tile's own insertion from its slow
-view.
+view. Once the buffers are legalized, each branch is trimmed to its aim by
+swapping one buffer of its delay chain for another size or threshold
+voltage. The aims are not all equal: the tile branch is aimed 20 ps before
+the others at SS and the merge 4 ps after them, because the tiles' outputs
+reach the merge's clock-gate enables across the whole merge band, while
+the tiles' own flip-flops are not among the registers that the port budgets
+count from.
 
 Inside the tile, every flip-flop sees the same four stages: a root buffer at
 the center pin, one of twelve branch buffers of equal load, its clock gate
