@@ -156,6 +156,27 @@ dict for {name enables} $drivers {
 # straight line between them, inserted from the load back toward the
 # driver; the repairs leave the new nets alone.
 set repeat_step [expr {[env_var_exists_and_non_empty ECO_REPEAT_UM] ? $::env(ECO_REPEAT_UM) : 80.0}]
+set repeat_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+proc off_macros {x y} {
+    set clear [expr {int(2 * $::microns)}]
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set moves [list \
+                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
+                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
+                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
+                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
 proc iterm_xy {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -208,27 +229,34 @@ foreach pair $reset_loads {
     }
     set steps [expr {int(ceil($length / $repeat_step))}]
     set driver_name [[$driver getInst] getName]
-    # insert_buffer names a new cell inside its load's module, so each repeater
-    # is found as the driver of its load's net
-    set current_inst $load_name
-    set current_pin $pin_name
+    # Each repeater is made in the database, as the enable copies above are:
+    # the resizer's insert_buffer stopped the first P12 ECO on signal 8 in
+    # the legalizer's pointOffMacro. A point inside a macro moves to the
+    # macro's nearest edge, 2 um outside it; the ECO's legalization places
+    # the repeaters afterwards.
+    set current $load
     set names {}
     for {set k 1} {$k < $steps} {incr k} {
         set fraction [expr {double($k) / $steps}]
-        set x [expr {($load_x + $fraction * ($driver_x - $load_x)) / $microns}]
-        set y [expr {($load_y + $fraction * ($driver_y - $load_y)) / $microns}]
+        set x [expr {int($load_x + $fraction * ($driver_x - $load_x))}]
+        set y [expr {int($load_y + $fraction * ($driver_y - $load_y))}]
+        lassign [off_macros $x $y] x y
         set name "reset_repeat_$repeaters"
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [get_pins $current_inst/$current_pin]] \
-            -location [list $x $y] -buffer_name $name -net_name ${name}_net
-        set repeater [[driver_of [[[$block findInst $current_inst] findITerm $current_pin] getNet]] getInst]
-        set current_inst [$repeater getName]
-        set current_pin A
-        lappend names $current_inst
+        set repeater [odb::dbInst_create $block $repeat_master $name]
+        set repeat_net [odb::dbNet_create $block ${name}_net]
+        set upstream [$current getNet]
+        $current disconnect
+        $current connect $repeat_net
+        [$repeater findITerm Y] connect $repeat_net
+        [$repeater findITerm A] connect $upstream
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set current [$repeater findITerm A]
+        lappend names $name
         incr repeaters
         incr ::eco_edits
     }
-    # Marked only once the chain is built: no buffer goes in ahead of a pin
-    # on a dont_touch net
+    # Marked dont_touch once the chain is built
     foreach name $names {
         set repeater [$block findInst $name]
         foreach touched [list [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]] {
