@@ -1,5 +1,5 @@
-# Top ECO edit: split the capture-gate enables, repeat the long wires from
-# rst_n, and keep hold buffers off the handshake trunks
+# Top ECO edit: split the capture-gate enables, and keep the repairs off the
+# logic from rst_n and the handshake trunks
 #
 # Sourced by eco.tcl after the base figures and before the repairs; it sets
 # ::eco_edits to the number of cells added.
@@ -21,8 +21,20 @@
 #    net kept the base's extracted parasitics, which hold no wire to the
 #    copy's pin, and the copy's new net has none.)
 #
-# 2. Port-closing wires. The logic from rst_n to the registers that it
-#    closes gets repeaters on its long wires (section 2 below).
+# 2. Port-closing logic. ports_open, the AND of rst_n with the reset
+#    pipeline, closes the stream ports from the first low sample of rst_n;
+#    it crosses the die from the reset port at the north edge to
+#    u_merge/m_out_tvalid at the south. In P11 the ECO's slew repair (30%
+#    under the limit) put one BUFx6f 43 um from the BUFx16f that drove the
+#    last 204 um of that net into the AOI21 ahead of the register (290 ps of
+#    slew there, under the 320 ps limit), which left 161 um behind it:
+#    -3.9 ps of setup at SS on the base, -67.2 ps at sign-off. P12's edit
+#    put two BUFx12f repeaters on that wire instead, and the path went from
+#    +20.3 ps on the base to -12.7 ps after the ECO (41 to 44 ps a segment
+#    once routed, against 67.7 ps of wire and 31.3 ps of AOI21 on the base's
+#    one wire). So the nets of the logic from rst_n to the registers that
+#    it feeds are kept from the repairs, as the trunks below are: the slew
+#    repair and the hold repair leave them as the base routed them.
 #
 # 3. Handshake trunks. In the first full ECO of P10 the hold repair put a
 #    BUFx2 (38 ps at SS) on the buffered trunk of m_out_tready ahead of its
@@ -140,139 +152,11 @@ dict for {name enables} $drivers {
               [expr {$far_x / $microns}] [expr {$far_y / $microns}] $copy_name [$input getName]]
 }
 
-# 2. Repeat the long wires of the port-closing logic
-# ports_open, the AND of rst_n with the reset pipeline, closes the stream
-# ports from the first low sample of rst_n; it crosses the die from the
-# reset port at the north edge to the output register at the south. In
-# P11's base its last wire ran 204 um from a BUFx16f into the AOI21 ahead
-# of u_merge/m_out_tvalid, with 290 ps of slew and 95.7 ps of wire delay
-# there (-3.9 ps of setup at SS on the flow's extraction), and the ECO's
-# slew repair put one BUFx6f 43 um from that driver, which left 161 um
-# behind it: -67.2 ps at sign-off. A session on P11's ECO database read
-# the path move from -92.1 to -66.4 ps on placement estimates with two
-# repeaters behind that buffer. Every load in the logic from rst_n up
-# to the registers that is further than 1.25 times ECO_REPEAT_UM (80 unless
-# given) from its driver gets BUFx12f repeaters at equal steps on the
-# straight line between them, inserted from the load back toward the
-# driver; the repairs leave the new nets alone.
-set repeat_step [expr {[env_var_exists_and_non_empty ECO_REPEAT_UM] ? $::env(ECO_REPEAT_UM) : 80.0}]
-set repeat_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
-proc off_macros {x y} {
-    set clear [expr {int(2 * $::microns)}]
-    foreach box $::macro_boxes {
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-            set moves [list \
-                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
-                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
-                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
-                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
-            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-        }
-    }
-    return [list $x $y]
-}
-proc iterm_xy {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set reset_loads {}
-set queue [list [[$block findBTerm rst_n] getNet]]
-set seen [dict create]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lappend reset_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] ne "CORE" || [regexp {^(SDFH|DFF|DLL|ICG)} [$master getName]]} {
-            continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
-            }
-        }
-    }
-}
-if {[dict size $seen] > 200} {
-    error "eco_edit.tcl: the logic from rst_n to the registers holds [dict size $seen] nets, more than the 200 expected"
-}
-set repeaters 0
-# Names, not objects: an insertion replaces the load's pin object
-foreach pair $reset_loads {
-    lassign $pair load_name pin_name
-    set load [[$block findInst $load_name] findITerm $pin_name]
-    set net [$load getNet]
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        # The port's own net: its input buffer sits at the port
-        continue
-    }
-    lassign [iterm_xy $driver] driver_x driver_y
-    lassign [iterm_xy $load] load_x load_y
-    set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $microns}]
-    if {$length <= 1.25 * $repeat_step} {
-        continue
-    }
-    set steps [expr {int(ceil($length / $repeat_step))}]
-    set driver_name [[$driver getInst] getName]
-    # Each repeater is made in the database, as the enable copies above are:
-    # the resizer's insert_buffer stopped the first P12 ECO on signal 8 in
-    # the legalizer's pointOffMacro. A point inside a macro moves to the
-    # macro's nearest edge, 2 um outside it; the ECO's legalization places
-    # the repeaters afterwards.
-    set current $load
-    set names {}
-    for {set k 1} {$k < $steps} {incr k} {
-        set fraction [expr {double($k) / $steps}]
-        set x [expr {int($load_x + $fraction * ($driver_x - $load_x))}]
-        set y [expr {int($load_y + $fraction * ($driver_y - $load_y))}]
-        lassign [off_macros $x $y] x y
-        set name "reset_repeat_$repeaters"
-        set repeater [odb::dbInst_create $block $repeat_master $name]
-        set repeat_net [odb::dbNet_create $block ${name}_net]
-        set upstream [$current getNet]
-        $current disconnect
-        $current connect $repeat_net
-        [$repeater findITerm Y] connect $repeat_net
-        [$repeater findITerm A] connect $upstream
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus PLACED
-        set current [$repeater findITerm A]
-        lappend names $name
-        incr repeaters
-        incr ::eco_edits
-    }
-    # Marked dont_touch once the chain is built
-    foreach name $names {
-        set repeater [$block findInst $name]
-        foreach touched [list [[$repeater findITerm A] getNet] [[$repeater findITerm Y] getNet]] {
-            if {![$touched isDoNotTouch]} {
-                $touched setDoNotTouch 1
-                lappend ::eco_dont_touch_nets $touched
-            }
-        }
-    }
-    puts [format "eco_edit.tcl: %s to %s, %.0f um, %d repeaters (%s)" $driver_name \
-              $load_name $length [expr {$steps - 1}] [join $names " "]]
-}
-puts "eco_edit.tcl: [llength $reset_loads] loads in the logic from rst_n, $repeaters repeaters"
 log_cmd global_route -end_incremental
 
-# 3. Keep hold buffers off the handshake trunks
+# 2 and 3. Keep the repairs off the handshake trunks and the logic from
+# rst_n: from the handshake ports through buffers and inverters, from rst_n
+# through every cell up to the registers
 set protected 0
 foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
     set bterm [$block findBTerm $port]
@@ -293,8 +177,13 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set cell [[[$iterm getInst] getMaster] getName]
-            if {![regexp {^(BUF|INV|HB)} $cell]} {
+            set master [[$iterm getInst] getMaster]
+            set cell [$master getName]
+            if {$port eq "rst_n"} {
+                if {[$master getType] ne "CORE" || [regexp {^(SDFH|DFF|DLL|ICG)} $cell]} {
+                    continue
+                }
+            } elseif {![regexp {^(BUF|INV|HB)} $cell]} {
                 continue
             }
             foreach output [[$iterm getInst] getITerms] {
@@ -305,7 +194,7 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
         }
     }
 }
-puts "eco_edit.tcl: $enable_copies enable drivers copied, $protected handshake and reset trunk nets kept from hold buffers"
+puts "eco_edit.tcl: $enable_copies enable drivers copied, $protected handshake trunk and reset logic nets kept from the repairs"
 
 # 4. Hold margin at the SRAM data inputs
 # In the first full ECO of P10, SRAM data inputs (wd_in) repaired to 10 ps
