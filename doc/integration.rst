@@ -370,8 +370,9 @@ Open items
 ----------
 
 Both levels pass sign-off (the top at d9e49cb on P10, the tile on T14),
-and ``signoff/pending`` is empty. Release 1.0 is not named, because a
-clean-checkout build of the top (P11) misses setup after its ECO stage; the project
+and ``signoff/pending`` is empty. Release 1.0 is not named, because no
+clean-checkout build of the top has been signed off yet (P11 missed setup
+after its ECO stage, and P12 by 12.7 ps on one path after its own); the project
 overview (Cappadocia-CBR, section "Open items") gives the work that
 remains. These items bear on the integration:
 

@@ -283,3 +283,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - sign-off slack (partial, after the threshold-voltage stage): setup -67.2 ps at SS, rst_n into m_out_tvalid through the ECO's slew-repair wire buffer; port skew 45.2 of 44.4 ps on a scan chain's first flop; merge entry gates lead the tile branch; tree not judged at the tree stage
      - p11_top_route
+   * - P12
+     - top
+     - e0b1278 and 867e2b9 (tree trim), ba7b7a8 (ECO edit), P11's placement, T14 views
+     - GDS; ECO stage (route clean); threshold-voltage stage
+     - -12.7 (flow, after the ECO, rst_n into m_out_tvalid through the edit's repeaters; base +17.6)
+     - -12.7 (flow)
+     - +2.7 (flow, FF, after the ECO; base -20.3)
+     - 0
+     - 0
+     - tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS, tiles 25.2 ps before the merge; 405 hold buffers after the global route; the edit's repeaters cost 33 ps on the path they were made for (base +20.3 in a session), so the edit now keeps the repairs off that logic (eb9f941, not yet run)
+     - p12_top_route

@@ -1,0 +1,128 @@
+P12: the top rebuilt from P11's placement with a trimmed tree and a new ECO edit
+================================================================================
+
+P12 took the top from the clock-tree stage on, in P11's work folder, on the
+views of the signed-off tile T14, with two changes made for P11's misses
+(record P11):
+
+- The tree stage trims the branches at the clock center once its balancing
+  buffers are legalized (e0b1278 and 867e2b9). Each round estimates the
+  wires, and every branch more than 2 ps off its aim swaps one cell of its
+  delay chain for the buffer size and threshold voltage whose measured
+  change at the branch root comes closest to the miss, or takes one more
+  delay buffer when no swap reaches. The tiles are aimed 20 ps before the
+  other branches and the merge 4 ps after them, so that the tiles' outputs
+  into the merge's clock-gate enables (-29.0 ps at P11's ECO start) gain
+  the skew; the tiles' own flops are not among the registers that the port
+  budgets count from.
+- The top's ECO edit puts BUFx12f repeaters on the long wires of the logic
+  from ``rst_n`` (4047198, made in the database in ba7b7a8 after the first
+  try stopped), so that the ECO's slew repair no longer stretches the
+  port-closing net into ``u_merge/m_out_tvalid`` (-67.2 ps at P11's
+  sign-off).
+
+Synthesis, floorplan and placement are P11's: the stage guard found their
+inputs unchanged and kept them. These are the stages that ``make signoff``
+runs from a clean checkout at this commit; they are redone from their
+inputs' content, so a clean build rebuilds the same placement.
+
+Tree stage (``make top-cts TOP_CORES=4``, 11 minutes)
+------------------------------------------------------
+
+Two tries stopped before this one. The first, with the resizer's
+``replace_cell`` for the swaps, stopped on EST-0104 (inconsistent
+parasitics state) in its second round; the second, with the swaps made in
+the database, stopped on the same error when the trim inserted a delay
+buffer after its swaps. The trim now estimates the wires again before an
+insertion. The third::
+
+    cts.tcl: 19 balancing buffers at the clock center
+    cts.tcl: trim round 0, branch arrivals tiles 601.3 merge 588.1 row 608.2 distribution 583.2 upper 602.2 north 573.6, misses tiles 0.0 merge 37.1 row 13.0 distribution 38.1 upper 19.0 north 47.6
+    cts.tcl: trim round 1, branch arrivals tiles 601.2 merge 633.2 row 632.4 distribution 628.0 upper 617.5 north 598.2, misses tiles 0.0 merge -8.0 row -11.2 distribution -6.7 upper 3.7 north 23.0
+    cts.tcl: trim round 2, branch arrivals tiles 601.3 merge 626.5 row 621.5 distribution 621.6 upper 620.4 north 619.5, misses tiles -0.0 merge -1.3 row -0.2 distribution -0.3 upper 0.9 north 1.8
+    cts.tcl: 8 trim swaps and 2 more delay buffers, branch arrivals after legalizing tiles 601.3 merge 626.5 row 621.5 distribution 621.6 upper 620.4 north 619.5
+    cts.tcl: branch arrivals at FF tiles 388.6 merge 375.5 row 387.8 distribution 373.7 upper 384.1 north 391.0
+    cts.tcl: SRAM inputs before repair: 3168 timed, 352 under hold, worst hold slack -18.9 ps
+    cts.tcl: timing repair added 6090 cells
+
+The swaps' measured changes at the branch roots matched the next round's
+branch arrivals within about 1 ps. The tree was judged here before
+routing: every register branch within 2 ps of its aim at SS (estimated
+wires), the tiles 25.2 ps before the merge (P11: 13.6 ps after it). The
+cost is insertion: the branches end about 20 ps later than P11's
+(620 to 627 ps at SS on estimated wires), further from the flat clock's
+595 ps limit, which P10 already missed. At FF the tiles arrive 13 ps after
+the merge, since the tile's own insertion scales less than the top's
+buffers; that adds hold margin on the tiles' paths into the merge.
+
+Route and final report (``make top-route TOP_CORES=12``, ``make top-final TOP_CORES=12``)
+---------------------------------------------------------------------------------------
+
+::
+
+    global route: 0 overflow; repair after it: setup -32.1 ps at u_merge/words[15].entries[3].u_entry_gate/u_icg/ENA (estimate; P11 -106.1), 18 endpoints, 405 hold buffers
+    detailed route: 0 violations after its iterations (11,386 after the first), 83 minutes, peak 24.7 GB
+    final report (flow extraction): worst setup slack +17.55 ps at SS, no endpoint under 0; hold -19.96 ps (scan_in[8] into u_ingest_color/beat_data[256]); 179 slew violations
+
+ECO stage (``make top-eco TOP_CORES=12``)
+-----------------------------------------
+
+The first try stopped after the enable split: the resizer's
+``insert_buffer`` for the first repeater ended the run on signal 8 in the
+legalizer (``dpl::Opendp::pointOffMacro``). The edit now makes each
+repeater in the database, as it makes the enable copies, and moves a point
+that falls inside a macro to 2 um outside the macro's nearest edge. The
+second try::
+
+    eco: before, setup at slow worst 17.6 ps, total 0.0 ps over 0 endpoints
+    eco: before, hold at slow worst -14.0 ps over 2 endpoints
+    eco: before, hold at fast worst -20.3 ps over 28 endpoints
+    eco: before, 179 slew and 0 capacitance violations
+    eco_edit.tcl: u_merge/place17351 to u_merge/_15090_, 224 um, 2 repeaters (reset_repeat_0 reset_repeat_1)
+    eco_edit.tcl: 21 loads in the logic from rst_n, 2 repeaters
+    repair_design -slew_margin 30: 942 slew violations, 588 resized, 315 buffers in 496 nets
+    repair_timing -setup -setup_margin 15: no setup violations found (P11: -71.7 ps after its slew repair)
+    repair_timing -hold -hold_margin 20: 4079 endpoints
+    eco: 4844 cells added, 0 removed, 588 resized, 34386 unchanged
+    droute.tcl: wires of 35033 signal nets removed, routed again from their global routes
+    eco: detailed route left 0 violations
+    eco: setup WNS slow (ps)              17.6      -12.7
+    eco: setup TNS slow (ps)               0.0      -12.7
+    eco: hold WNS slow (ps)              -14.0       23.4
+    eco: hold WNS fast (ps)              -20.3        2.7
+    eco: slew violations                   179          0
+    eco: 4957 s, peak memory 24.62 GB
+
+One endpoint misses after the ECO, and it is the path that the new edit
+was made for. The flow's report after the ECO::
+
+    rst_n (in)                              988.4
+    u_reset/_2_/Y (AND3x4_ASAP7_75t_SL)    1044.9
+    place17462/Y (BUFx12f_ASAP7_75t_SL)    1076.3
+    u_merge/_15089_/Y (INVx11_ASAP7_75t_SL) 1097.0
+    u_merge/place17351/Y (BUFx16f_ASAP7_75t_SL)  1170.5
+    reset_repeat_1/Y (BUFx12f_ASAP7_75t_SL) 1211.9   (+41.4)
+    reset_repeat_0/Y (BUFx12f_ASAP7_75t_SL) 1255.4   (+43.5)
+    u_merge/_15090_/Y (AOI21x1_ASAP7_75t_SL) 1308.1  (+52.7)
+    u_merge/m_out_tvalid$_DFF_P_/D: required 1295.4, slack -12.7 ps
+
+A session on P12's base (the flow's ``run`` target with a script of its
+own on base/6_final.odb and its SPEF) read the same path at +20.3 ps: the base's
+one wire from ``place17351`` into the AOI21 took 67.7 ps with 205 ps of
+slew at the pin, and the AOI21 31.3 ps, 99.0 ps in all against 137.6 ps
+through the two repeaters once routed. In P12 the base's route of that net
+was good enough; the slew (205 ps) was under the ECO's repair target
+(224 ps, 30% under 320), so the slew repair would not have touched it, and
+the repeaters were what cost the 33 ps. In P11 the base read 290 ps of
+slew at the same pin and the slew repair's buffer cost 63 ps. Both cases
+point at one fix: keep the repairs off the logic from ``rst_n`` and leave
+it as the base routed it (eb9f941; 59 nets kept from the repairs in a
+session on P12's base, the 49 trunk nets as before and 10 nets of the
+reset logic, ``u_merge/net17349``, the net above, among them). That ECO has
+not been run: it takes about 83 minutes, and was committed untried at the
+end of this session.
+
+Threshold-voltage stage and sign-off
+------------------------------------
+
+VT_RESULTS

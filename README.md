@@ -19,12 +19,18 @@ at TT against 60, IR drop 0.28%. `cbr_top` (P10, with the hold mux on
 passes 29 checks in the full sign-off run at d9e49cb: setup +3.9 ps at SS,
 hold +5.2 ps at FF, port registers 39.4 ps from the mean clock arrival at
 SS against 44.4, DRC (258 rules), LVS, routing, gate-level simulation,
-IR drop (1.15% VDD, 1.53% VSS against 2.5%) and power (296.6 mW). P10's
-base was built before the current pre-CTS script (0be85a9), so a build
-from a clean checkout redoes the top from synthesis; that build (P11)
-misses setup after its ECO stage, so `make signoff` on a clean checkout
-does not yet reproduce the pass, and the flat clock figures still miss
-their limits (open items below).
+IR drop (1.15% VDD, 1.53% VSS against 2.5%) and power (296.6 mW); the
+same run again after the threshold-voltage stage took sign-off's port
+group (11d39d3) gave the same figures. P10's base was built before the
+current pre-CTS script (0be85a9), so a build from a clean checkout redoes
+the top's tree. The first such build (P11) missed setup after its ECO
+stage; the second (P12, with the branch trim at the tree stage and the
+repeaters from `rst_n` in the ECO edit) routes clean with +17.6 ps of
+setup on its base, but its ECO stage leaves one endpoint at -12.7 ps
+(`rst_n` into `u_merge/m_out_tvalid`, through the two repeaters that the
+ECO edit put there; +20.3 ps on the base), so `make signoff` on a clean
+checkout does not yet reproduce the pass. The flat clock figures still
+miss their limits (open items below).
 
 **RTL freeze** is at commit eb40037. Four changes followed it, each for a
 sign-off result or a review case (the first three in 9f1d323):
@@ -159,21 +165,28 @@ the databases before a full run.
 
 - Release 1.0 is not named. Both levels pass sign-off, but the top's
   signed-off database (P10) comes from a base built before the current
-  pre-CTS script (0be85a9, the trunk at the default width with double
-  spacing), so `make signoff` on a clean checkout rebuilds the top from
-  synthesis with different trees. That build (P11, in a work folder of its
-  own, record P11) routes clean and through its ECO and threshold-voltage
-  stages, but sign-off's slack check reads setup -67.2 ps at SS on 29
-  endpoints (-29.0 ps in the flow before the ECO): the worst path runs
-  from `rst_n` through a wire buffer of the ECO's slew repair into
-  `u_merge/m_out_tvalid` (-71.7 ps on estimated wires right after that
-  repair, the likely cause, not yet shown in a session), and the tree
-  brings the tile branch 13.6 ps after the merge branch, whose entry gates
-  lead their flops (P10: 4.4 ps before). Its clocks check also misses by
-  0.7 ps, on a scan chain's first flop that the threshold-voltage stage
-  does not count as a port register (the stage leaves out `rst_n` and the
-  `scan_in` ports, sign-off does not). P11's tree was not judged at the
-  tree stage before routing. `signoff run --release` has not been run.
+  pre-CTS script (0be85a9), so `make signoff` on a clean checkout rebuilds
+  the top's tree. P11, the first such build, routed clean but missed setup
+  after its ECO (-67.2 ps at SS from `rst_n` into `u_merge/m_out_tvalid`,
+  and the merge's entry gates fed by the tiles' `out_valid`); its record
+  gives the causes: the ECO's slew repair left 161 um of wire behind one
+  BUFx6f on the port-closing net, and the tree brought the tile branch
+  13.6 ps after the merge branch. P12 (record P12) reuses P11's placement
+  (the stage guard found its inputs unchanged) with two fixes: the tree
+  stage trims each branch at the clock center to its aim (the tiles 20 ps
+  before the others, the merge 4 ps after; every register branch within
+  2 ps at SS on estimated wires), and the ECO edit puts repeaters on the
+  long wires from `rst_n`. P12's base reads +17.6 ps of setup at SS on the
+  flow's extraction (P11: -29.0), and its ECO found no setup violation
+  under its 15 ps margin after the slew repair (P11: -71.7 ps). After the
+  ECO one endpoint misses: `rst_n` into `u_merge/m_out_tvalid`, -12.7 ps at
+  SS in the flow, through the two repeaters that P12's edit added on the
+  port-closing net (+20.3 ps on the base, where the net's one wire met its
+  slew target). The edit now keeps the repairs off the logic from `rst_n`
+  instead (eb9f941), which would have left both P11's and P12's base
+  route of that net alone; the ECO with it, about 83 minutes, has not been
+  run. Then the threshold-voltage stage and the full sign-off follow.
+  `signoff run --release` has not been run.
 - The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
   kept for flat timing at the top. The buffer that T14's ECO added for
   `u_outbuf/out_valid`'s clock loads the ungated flops' clock net; a second
