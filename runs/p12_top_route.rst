@@ -125,4 +125,33 @@ end of this session.
 Threshold-voltage stage and sign-off
 ------------------------------------
 
-VT_RESULTS
+``make top-vt TOP_CORES=8`` on P12's ECO (41 s of swaps)::
+
+    vt_eco: before, setup -12.7 ps at slow, hold 23.4 ps at slow, hold 2.7 ps at fast, 0 slew and 0 capacitance violations
+    vt_eco: 2091 port register clock pins, 48 of them with no register arrival
+    vt_eco: port registers before, worst -37.6 ps from the mean (u_distribution/lanes[2].tiles[0].col_b[0]$_DFF_P_/CLK at slow)
+    vt_eco: port registers after, worst -37.6 ps from the mean, 0 clock buffers swapped
+    vt_eco: 2 cells swapped for hold, 0 endpoints still under 5 ps
+    vt_eco: after, setup -12.7 ps at slow, hold 23.4 ps at slow, hold 8.5 ps at fast, 0 slew and 0 capacitance violations
+
+The trimmed tree keeps every port register inside the stage's aim (38.4
+ps) with no clock swap; P10 needed 15.
+
+``signoff run signoff/cbr_top.toml -j 8 --only slack,clocks,electrical
+--out build/signoff/cbr_top_p12`` in P12's work folder (the full run was
+not made: the ECO with the changed edit comes first)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.010569 ns (at least 0), rst_n to u_merge/m_out_tvalid$_DFF_P_/D; 1 of 19883 endpoints miss, by 0.01057 ns in all
+    PASS  clocks       10 of 10 items passed
+    figures: setup_slack_ns=-0.010569 hold_slack_ns=0.004797 port_skew_ns=0.037633
+
+Hold at FF is +4.8 ps, from ``scan_in[8]`` into
+``u_ingest_color/beat_data[256]``'s scan input. The merge's entry gates fed
+from the tiles' ``out_valid``, -49.1 ps at P11's sign-off, are no longer
+among the misses.
+
+Next: the ECO with the edit of eb9f941 on P12's base (its stamp changes,
+so ``make top-eco`` redoes it), then the threshold-voltage stage and the
+full sign-off.

@@ -292,5 +292,5 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - +2.7 (flow, FF, after the ECO; base -20.3)
      - 0
      - 0
-     - tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS, tiles 25.2 ps before the merge; 405 hold buffers after the global route; the edit's repeaters cost 33 ps on the path they were made for (base +20.3 in a session), so the edit now keeps the repairs off that logic (eb9f941, not yet run)
+     - tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS, tiles 25.2 ps before the merge; 405 hold buffers after the global route; the edit's repeaters cost 33 ps on the path they were made for (base +20.3 in a session), so the edit now keeps the repairs off that logic (eb9f941, not yet run); sign-off slack, clocks and electrical after the threshold-voltage stage: setup -10.6 ps at SS on that endpoint, hold +4.8 ps at FF, port registers 37.6 of 44.4 ps
      - p12_top_route

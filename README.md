@@ -185,7 +185,10 @@ the databases before a full run.
   slew target). The edit now keeps the repairs off the logic from `rst_n`
   instead (eb9f941), which would have left both P11's and P12's base
   route of that net alone; the ECO with it, about 83 minutes, has not been
-  run. Then the threshold-voltage stage and the full sign-off follow.
+  run. On P12's threshold-voltage stage, sign-off's slack, clocks and
+  electrical checks read setup -10.6 ps at SS on that one endpoint, hold
+  +4.8 ps at FF, port registers 37.6 of 44.4 ps with no clock swap, and
+  electrical and clocks pass; the full sign-off was not run.
   `signoff run --release` has not been run.
 - The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
   kept for flat timing at the top. The buffer that T14's ECO added for
