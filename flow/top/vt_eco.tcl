@@ -3,7 +3,7 @@
 # Runs after the ECO stage, on its database and extraction. Every change
 # swaps an instance for the same cell at another threshold voltage, which
 # has the same outline and pins, so no wire moves and the route stays as the
-# ECO left it. Two kinds of change:
+# ECO left it. Three kinds of change:
 # - Port registers: registers whose clock arrives further from the mean of
 #   all registers than the clocks window less VT_PORT_MARGIN ps get a slower
 #   (early) or faster (late) leaf clock buffer.
@@ -11,6 +11,12 @@
 #   on its path, the launching register first, each kept only where hold
 #   improves, setup through the cell stays at VT_SETUP_FLOOR ps or more and
 #   no slew or capacitance limit is broken.
+# - Slew and capacitance: the driver of a pin over its limit at any corner
+#   gets its twin one step faster, whose stronger drive lowers the slew,
+#   kept only where the violations drop and hold through the cell stays at
+#   VT_HOLD_TARGET ps or at its figure before, whichever is lower. The
+#   ECO's repairs size on estimated wires, and a routed wire can end a few
+#   ps over the limit.
 # It writes 6_1_fill.odb and 6_1_fill.sdc; the flow's final report then
 # extracts the database again and writes the 6_final views.
 
@@ -92,6 +98,10 @@ proc master_of {inst_name} {
 
 proc swap {inst_name master_name} {
     replace_cell [get_cells $inst_name] $master_name
+}
+
+proc output_pins {inst_name} {
+    return [get_pins -quiet $inst_name/* -filter "direction==output"]
 }
 
 proc electrical_count {} {
@@ -305,6 +315,79 @@ puts [format "vt_eco: port registers after, worst %.1f ps from the mean (%s), %d
 puts $report [format "# port registers after: worst %.1f ps from the mean (%s)" $port_after $port_after_pin]
 
 ################################################################
+# Slew and capacitance
+################################################################
+
+# The pins over their slew or capacitance limit at any corner, from the
+# timer's own check report; a count that the report does not account for
+# stops the stage, so that no violation goes unread
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {[electrical_count] > 0 && ![llength $pins]} {
+        error "vt_eco: [electrical_count] slew or capacitance violations, none read from report_check_types"
+    }
+    return $pins
+}
+
+proc net_driver {pin_name} {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "output"} {
+        return [get_full_name [get_cells -of_objects $pin]]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            return [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    return ""
+}
+
+set electrical_swaps 0
+set electrical_left {}
+foreach pin [electrical_violators] {
+    set driver [net_driver $pin]
+    if {$driver eq "" || [get_property [get_cells $driver] is_macro]} {
+        lappend electrical_left "$pin (no cell drives it)"
+        continue
+    }
+    set old [master_of $driver]
+    set new [vt_variant $old -1]
+    if {$new eq ""} {
+        lappend electrical_left "$pin ($driver, $old, has no faster twin)"
+        continue
+    }
+    set count [electrical_count]
+    set hold_before [hold_worst -through [output_pins $driver]]
+    swap $driver $new
+    set hold_after [hold_worst -through [output_pins $driver]]
+    set hold_floor [expr {$hold_before eq "inf" ? $hold_target : min($hold_target, $hold_before)}]
+    set reduced [expr {[electrical_count] < $count}]
+    if {$reduced && ($hold_after eq "inf" || $hold_after >= $hold_floor - 0.1)} {
+        puts $report [format "electrical %s %s -> %s (%s; violations %d -> %d, hold through it %s -> %s ps)" \
+                          $driver $old $new $pin $count [electrical_count] $hold_before $hold_after]
+        incr electrical_swaps
+    } else {
+        swap $driver $old
+        lappend electrical_left "$pin ($driver, $old: the faster twin left [expr {$reduced ? "hold at $hold_after ps" : "the violation"}])"
+    }
+}
+puts "vt_eco: $electrical_swaps drivers swapped for slew or capacitance, [llength $electrical_left] pins still over"
+foreach line $electrical_left {
+    puts "vt_eco:   $line"
+    puts $report "# still over its slew or capacitance limit: $line"
+}
+
+################################################################
 # Hold
 ################################################################
 
@@ -356,10 +439,6 @@ proc hold_path_cells {endpoint} {
         set worst_cells $cells
     }
     return $worst_cells
-}
-
-proc output_pins {inst_name} {
-    return [get_pins -quiet $inst_name/* -filter "direction==output"]
 }
 
 set hold_swaps 0
