@@ -338,6 +338,11 @@ proc electrical_violators {} {
     return $pins
 }
 
+# A slack for the log, where "inf" means no timed path
+proc ps {slack} {
+    return [expr {$slack eq "inf" ? "inf" : [format %.1f $slack]}]
+}
+
 proc net_driver {pin_name} {
     set pin [get_pins $pin_name]
     if {[get_property $pin direction] eq "output"} {
@@ -374,11 +379,11 @@ foreach pin [electrical_violators] {
     set reduced [expr {[electrical_count] < $count}]
     if {$reduced && ($hold_after eq "inf" || $hold_after >= $hold_floor - 0.1)} {
         puts $report [format "electrical %s %s -> %s (%s; violations %d -> %d, hold through it %s -> %s ps)" \
-                          $driver $old $new $pin $count [electrical_count] $hold_before $hold_after]
+                          $driver $old $new $pin $count [electrical_count] [ps $hold_before] [ps $hold_after]]
         incr electrical_swaps
     } else {
         swap $driver $old
-        lappend electrical_left "$pin ($driver, $old: the faster twin left [expr {$reduced ? "hold at $hold_after ps" : "the violation"}])"
+        lappend electrical_left "$pin ($driver, $old: the faster twin left [expr {$reduced ? "hold at [ps $hold_after] ps" : "the violation"}])"
     }
 }
 puts "vt_eco: $electrical_swaps drivers swapped for slew or capacitance, [llength $electrical_left] pins still over"
