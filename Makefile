@@ -10,7 +10,7 @@ include $(ROOT)/flow/eco.mk
 .DEFAULT_GOAL := help
 .PHONY: help model cases bench tile-test top-smoke frame-time tests reset-x \
         reset-x-broken scan-sim scan-sim-broken ir-map flat-clock tile-clock flat-clock-broken coverage lock function early \
-        tile-early ci images images-final images-clock signoff
+        tile-early ci images images-final images-clock signoff closure-checks
 
 help:
 	@echo "model       reference model checks and the rotation schedule"
@@ -30,6 +30,8 @@ help:
 	@echo "ci          what continuous integration runs"
 	@echo "images      layout pictures of both placed levels"
 	@echo "signoff     both levels to GDS and the sign-off runs"
+	@echo "closure-checks  own checks on the final databases: Vt share and utilization,"
+	@echo "            scan shift, reset simulations, flat clock"
 
 # Model and tests
 model:
@@ -187,6 +189,17 @@ signoff: tile-final
 	$(MAKE) top-vt
 	signoff run signoff/cbr_tile.toml -j 8 --out build/signoff/cbr_tile
 	signoff run signoff/cbr_top.toml -j 8 --out build/signoff/cbr_top
+
+# The project's own checks on the final databases, after make signoff:
+# the top's threshold-voltage share and utilization, scan shift through both
+# netlists, the reset simulations and the flat clock, which runs last since
+# the top still misses its limits
+closure-checks:
+	$(MAKE) top-vt-util
+	$(MAKE) scan-sim
+	$(MAKE) reset-x
+	$(MAKE) reset-random
+	$(MAKE) flat-clock
 
 # Hand-off views of both levels from their final databases, and the
 # read-back check on a truncated Liberty, which must fail

@@ -96,3 +96,9 @@ top-vt: ECO_SETTINGS = $(VT_SETTINGS)
 top-vt:
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,eco) || \
 	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,eco,$(TOP_ARGS)); }
+
+# Threshold-voltage share and utilization of the top's final database, the
+# one that sign-off reads
+.PHONY: top-vt-util
+top-vt-util:
+	$(call TOP_RUN,vt_util,6_final,FLOW_VARIANT=$(VT_VARIANT) DESIGN_STAGE=6_final)
