@@ -154,8 +154,8 @@ redistribution layer needs a budget of its own, outside the block's.
      - Run
    * - top-level grid of ``cbr_top``
      - 2.5%
-     - 1.15% on VDD, 1.53% on VSS (5.40% on VDD in P4)
-     - P10 sign-off after the threshold-voltage stage
+     - 1.15% on VDD (8.06 mV), 1.53% on VSS
+     - P12 sign-off in ``make signoff`` at b6e85df
    * - grid inside each ``cbr_tile``
      - 0.5%
      - 0.28%
@@ -177,15 +177,16 @@ from the ``clk`` pin.
 
 The figures below are read by the flat-clock script (``make flat-clock``
 reads the tile's ``eco`` and the top's ``vt`` variant), with both levels
-flat, extracted parasitics and no derate, on run P10's database after its
-threshold-voltage stage, with the signed-off tile T14. They miss the
+flat, extracted parasitics and no derate, on run P12's database after its
+threshold-voltage stage, with the signed-off tile T14 (``make flat-clock``
+at b6e85df). They miss the
 architecture's clock budgets, which are the project's own aims; the
 block's sign-off passes. The port-register figure here is the flat
 script's spread over the port registers and the gates that ports enable.
 Sign-off's own clock check holds every port register within 5% of the
 period (44.4 ps) of the mean arrival over all of the top's registers,
-midway between early and late; it reads 39.4 ps at SS on this database
-(46.0 ps after the ECO stage alone, 41.4 ps before it).
+midway between early and late; it reads 37.9 ps at SS, 31.0 ps at TT and
+30.7 ps at FF on this database (P12 sign-off at b6e85df).
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -196,24 +197,24 @@ midway between early and late; it reads 39.4 ps at SS on this database
      - Run
    * - insertion to the latest sink of both levels, SS
      - 595 ps
-     - 619.0 ps
-     - P10
+     - 610.1 ps
+     - P12
    * - insertion to the latest sink of both levels, FF
      - none
-     - 406.5 ps
-     - P10
+     - 398.6 ps
+     - P12
    * - spread over every sink of both levels, SS
      - 60 ps (100 ps with the derate)
-     - 164.3 ps (207.9 ps with the derate)
-     - P10
+     - 140.4 ps (184.9 ps with the derate)
+     - P12
    * - spread over every sink of both levels, FF
      - 70 ps (100 ps with the derate)
-     - 108.1 ps (136.3 ps with the derate)
-     - P10
+     - 103.6 ps (131.6 ps with the derate)
+     - P12
    * - spread over the port registers, every corner
      - 44 ps
-     - 123.5 ps at SS, 70.6 ps at FF
-     - P10
+     - 97.6 ps at SS, 65.9 ps at FF
+     - P12
 
 The timing views carry the block's insertion in their arcs, because they
 are written with a propagated clock and no source latency. A chip-level
@@ -253,9 +254,9 @@ Scan
 
 The block holds 16 scan chains. Chain k runs from ``scan_in[k]`` through
 about one sixteenth of the top's flip-flops, a lockup latch and the chain of
-tile k to ``scan_out[k]``. In the last routed build (P4 with the tile of
-T5) the chains hold 4,167 to 4,309 flip-flops each, and every chain
-shifts in ``make scan-sim``. Every clock gate is open while ``scan_en`` is
+tile k to ``scan_out[k]``. In the signed-off build (P12 with the tile of
+T14) the chains hold 4,155 to 4,262 flip-flops each (3,811 of them in the
+tile), and every chain shifts in ``make scan-sim`` at b6e85df. Every clock gate is open while ``scan_en`` is
 1, and ``scan_out`` is 0 while it is 0 (Cappadocia-CBR interface, section
 "Scan").
 
@@ -286,7 +287,7 @@ Power
 Power is given on the sustained workload of the bench (``test=workload``,
 steady input and output), in the functional mode at the typical corner.
 The activity comes from a simulation without cell delays, so glitch power
-is left out. Both runs predate the current clock structure.
+is left out.
 
 .. list-table:: Power on the sustained workload
    :header-rows: 1
@@ -295,11 +296,11 @@ is left out. Both runs predate the current clock structure.
      - Power
      - Run
    * - ``cbr_top`` with its tiles and SRAMs
-     - 295.9 mW, an estimate
-     - P4 sign-off
+     - 296.6 mW, an estimate
+     - P12 sign-off in ``make signoff`` at b6e85df
    * - one ``cbr_tile`` instance
-     - 11.05 mW
-     - T5 sign-off
+     - 11.30 mW
+     - T14 sign-off
 
 The top's figure counts each tile with the power of the tile's own run.
 The SRAM model has no power data of its own, so each SRAM is counted at
@@ -316,6 +317,10 @@ which you set with ``HANDOFF_RUN``. The script reads every LEF and Liberty
 view back in a fresh OpenROAD session and stops with an error when a file
 is missing, empty or unreadable. ``make handoff-broken`` shows that check
 failing on a truncated Liberty.
+
+The last build of the views (``make handoff`` in a clean checkout at
+b6e85df, ``HANDOFF_RUN`` naming P12 with the tile T14) wrote every file
+in the tables below for both levels, and its read-back passed.
 
 .. list-table:: Views of ``cbr_top``
    :header-rows: 1
@@ -369,16 +374,16 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-Both levels pass sign-off (the top at d9e49cb on P10, the tile on T14),
-and ``signoff/pending`` is empty. Release 1.0 is not named, because no
-clean-checkout build of the top has been signed off yet (P11 missed setup
-after its ECO stage, and P12 by 12.7 ps on one path after its own); the project
-overview (Cappadocia-CBR, section "Open items") gives the work that
-remains. These items bear on the integration:
+Both levels pass sign-off with the release bars (``signoff run
+--release``) at b6e85df, the top on P12 and the tile on T14, and
+``signoff/pending`` is empty; the project overview (Cappadocia-CBR,
+section "Release 1.0") says how ``make signoff`` ran there. The
+project overview (Cappadocia-CBR, section "Open items") gives the work
+that remains. These items bear on the integration:
 
-- The clock figures above miss the insertion, spread and port budgets.
-- The top-level IR drop is 1.15% on VDD and 1.53% on VSS against its 2.5%
-  share (sign-off of P10 after the threshold-voltage stage; 5.40% in P4).
+- The clock figures above miss the insertion, spread and SRAM-lead
+  budgets of the architecture; sign-off's port-register check passes.
+- The top-level IR drop is 1.15% on VDD (8.06 mV), 1.53% on VSS against its 2.5% share (P12 sign-off).
 - The abstract has no supply pins, so a chip-level grid tool cannot see
   where the block takes its supply.
 - The SPEF is one extraction for every corner, and the SRAM has a typical

@@ -152,6 +152,136 @@ Hold at FF is +4.8 ps, from ``scan_in[8]`` into
 from the tiles' ``out_valid``, -49.1 ps at P11's sign-off, are no longer
 among the misses.
 
-Next: the ECO with the edit of eb9f941 on P12's base (its stamp changes,
-so ``make top-eco`` redoes it), then the threshold-voltage stage and the
-full sign-off.
+Second ECO: the reset logic kept from the repairs (``make top-eco TOP_CORES=12`` at b6272f3)
+---------------------------------------------------------------------------------------------
+
+The edit of eb9f941 replaces the repeaters: the nets of the logic from
+``rst_n`` up to its registers are kept from the repairs, as the handshake
+trunks are, and keep the base's route. The ECO's stamp changed with the
+edit, so it ran again on P12's base::
+
+    eco: before, setup at slow worst 17.6 ps, total 0.0 ps over 0 endpoints
+    eco: before, hold at fast worst -20.3 ps over 28 endpoints
+    eco: before, 179 slew and 0 capacitance violations
+    eco_edit.tcl: 3 enable drivers copied, 59 handshake trunk and reset logic nets kept from the repairs
+    repair_design -slew_margin 30: 942 slew violations, 588 resized, 315 buffers in 496 nets
+    repair_timing: no setup violations found
+    repair_timing -hold -hold_margin 20: 4079 endpoints
+    eco: 4842 cells added, 0 removed, 588 resized, 34386 unchanged
+    droute.tcl: wires of 35034 signal nets removed, routed again from their global routes
+    eco: detailed route left 0 violations
+    eco: setup WNS slow (ps)              17.6       16.3
+    eco: hold WNS fast (ps)              -20.3       -1.3
+    eco: slew violations                   179          1
+    eco: 4752 s, peak memory 24.34 GB
+
+``rst_n`` into ``u_merge/m_out_tvalid`` no longer leads the setup report:
+the flow reads +16.3 ps at SS after the ECO (the first ECO: -12.7 ps on
+that path). Two violations were left: hold -1.3 ps at FF on one endpoint,
+and one slew, ``wire28188/Y`` at 324.2 ps against the 320 ps limit at SS.
+``wire28188`` is a BUFx2_ASAP7_75t_L that the ECO's slew repair put on
+``slot_ids[369]``, a distribution output into ``in_ids[49]`` of tiles 10
+and 11; it drives 50.1 fF of routed wire, more than the repair estimated.
+
+Threshold-voltage stage with a slew swap (``make top-vt TOP_CORES=8`` at 9597409)
+---------------------------------------------------------------------------------
+
+The first threshold-voltage run on the second ECO (at b6272f3) cleared
+hold (7.7 ps at FF) but had nothing for the slew, and sign-off's
+electrical check failed on it (``--only slack,clocks,electrical``, out
+``build/signoff/cbr_top_p12b``)::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst wire28188/Y 0.3242 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    figures: period_ns=0.88889 setup_slack_ns=0.017761 hold_slack_ns=0.004839
+
+The stage now also takes the driver of every pin over its slew or
+capacitance limit to its twin one threshold step faster (same outline, so
+no wire moves), kept where the violations drop and hold through the cell
+stays at its target (9d89246, 9597409)::
+
+    vt_eco: before, setup 16.3 ps at slow, hold 23.6 ps at slow, hold -1.3 ps at fast, 1 slew and 0 capacitance violations
+    vt_eco: port registers after, worst -37.9 ps from the mean, 0 clock buffers swapped
+    vt_eco: 1 drivers swapped for slew or capacitance, 0 pins still over
+    vt_eco: 2 cells swapped for hold, 0 endpoints still under 5 ps
+    vt_eco: after, setup 16.3 ps at slow, hold 23.6 ps at slow, hold 7.7 ps at fast, 0 slew and 0 capacitance violations
+
+    electrical wire28188 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (wire28188/Y; violations 1 -> 0, hold through it 206.8 -> 203.4 ps)
+    hold u_merge/words[0].entries[3].with_last.last$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (u_tile_1_scan_lockup/D: -1.3 -> 7.7 ps)
+    hold input8385 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R (u_ingest_color/beat_data[256]$_DFF_P_/SI: 4.5 -> 8.6 ps)
+
+``make top-vt-util`` on it: SLVT 4,372 of 39,816 cells, 11.0% (limit 35%);
+utilization 53.2% of 260,335.2 um2 (limit 65%); PASS.
+
+Sign-off
+--------
+
+Three sign-off runs of the top were made in P12's work folder, a clean
+checkout at b6e85df whose build folder held P12's stages.
+
+The first, ``signoff run signoff/cbr_top.toml -j 8 --record`` (60 minutes
+beside the flat clock and scan runs), passed 27 checks and failed
+``levels``: "cbr_tile: no run of its own has judged this GDS". That work
+folder had no sign-off report of the tile, so the run also counted no
+tile power (115.7 mW, against about 296 mW with the tiles), and the
+figures it recorded were not kept. A run with both ``--release`` and
+``--record`` is refused ("CI and releases compare figures with the
+record; write it in a run of your own"). Its other figures::
+
+    setup_slack_ns=0.017761 hold_slack_ns=0.004839 timed_endpoints=40768
+    port_skew/func/SS/clk: 0.037884 ns (at most 0.044444), u_distribution/lanes[2].tiles[0].col_b[0]$_DFF_P_/CLK; 0 of 2043 port registers over
+    slew/func/TT: 35.816 ps (at most 60); 0 of 6693 clock pins over
+    drc: the deck ran on 548 of the die's 2738 windows, pass
+
+``make signoff`` at b6e85df then found every stage of both levels current
+(stage guard: keep, ECO stamps: current), wrote the tile's views again
+(byte-identical, as a session writing the slow view to a scratch folder
+had shown) and ran the tile's sign-off: ``SIGNOFF PASS cbr_tile: 27
+passed`` (``lock`` is not applicable outside the project's own folder).
+Its top sign-off was stopped by the kernel's out-of-memory killer 4
+minutes in, because a release run of the top had been started beside it
+(the two sign-off processes held about 10 and 14 GB); the two must run one
+at a time. The same command was run again alone afterwards (below).
+
+``signoff run signoff/cbr_tile.toml -j 2 --release`` and
+``signoff run signoff/cbr_top.toml -j 6 --release`` at b6e85df, after the
+tile's sign-off of ``make signoff`` (so that the top's ``levels`` check
+reads it), ran side by side (the top's in 95 minutes)::
+
+    SIGNOFF PASS cbr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed
+          cbr_tile: build/signoff/cbr_tile/report.json says PASS
+    ir drop/VDD: 1.1511 % (at most 2.5), 8.06 mV at u_tile_4 (236.112, 202.589)
+    ir drop/VSS: 1.5319 % (at most 2.5), 10.7 mV at u_buffer_ids/u_bank0_low/u_ram (265.409, 328.368)
+    power total: 296.6 mW on the run test=workload, mode func, corner TT
+    drc: the deck ran on 548 of the die's 2738 windows, pass (5695 s)
+    record setup_slack_ns: 0.017761, recorded as 0.003912 (within 0.0178)
+    record power_mw: 296.6, recorded as 296.61 (within 5.93)
+    figures: synth_cells=23005 cell_area_um2=5467.2 wire_length_um=8.8717e+05 power_mw=296.6 setup_slack_ns=0.017761 hold_slack_ns=0.004839 timed_endpoints=40768
+    SIGNOFF PASS cbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check compares with P10's figures in ``runs/signoff.csv``; P12's
+lie within its 2% (setup by 13.8 ps of the 17.8 ps allowed). The drop map
+in the README is drawn from this run's VDD voltages (``flow/top/ir_map.tcl``
+on P12's ``vt`` database).
+
+Own checks on P12 at b6e85df
+----------------------------
+
+- ``make flat-clock`` (P12's ``vt`` with T14's ``eco``, extracted, no
+  derate): FAIL, as on every earlier build::
+
+      corner    insertion     spread    derated port group   lead min   lead max    sinks
+      slow          610.1      140.4      184.9       97.6       21.4       62.7    67681
+      fast          398.6      103.6      131.6       65.9        7.6       46.8    67681
+
+  Against P10 (619.0, 164.3, 207.9, 123.5 at SS) every figure is lower,
+  and the insertion still misses 595 ps by 15.1 ps.
+- ``make scan-sim``: PASS, 16 chains of 4,155 to 4,262 flops (the tile's
+  3,811 in each), every chain compared with no mismatch.
+- ``make top-vt-util``: PASS, SLVT 11.0%, utilization 53.2%.
+- ``make reset-x reset-random``: PASS, 12 of 12 random-start runs.
+- ``make handoff HANDOFF_RUN="P12 (tile T14), make signoff at b6e85df"``:
+  PASS, every view of both levels written and read back.

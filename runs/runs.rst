@@ -285,12 +285,12 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - p11_top_route
    * - P12
      - top
-     - e0b1278 and 867e2b9 (tree trim), ba7b7a8 (ECO edit), P11's placement, T14 views
-     - GDS; ECO stage (route clean); threshold-voltage stage
-     - -12.7 (flow, after the ECO, rst_n into m_out_tvalid through the edit's repeaters; base +17.6)
-     - -12.7 (flow)
-     - +2.7 (flow, FF, after the ECO; base -20.3)
+     - e0b1278 and 867e2b9 (tree trim), eb9f941 (ECO edit), 9597409 (threshold-voltage stage), P11's placement, T14 views; ``make signoff`` at b6e85df
+     - GDS; ECO stage (route clean); threshold-voltage stage; sign-off
+     - +17.8 (sign-off; flow after the ECO +16.3; base +17.6; first ECO, with the rst_n repeaters of ba7b7a8, -12.7)
+     - 0
+     - +4.8 (sign-off, FF; flow after the ECO -1.3, after the threshold-voltage stage +7.7)
      - 0
      - 0
-     - tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS, tiles 25.2 ps before the merge; 405 hold buffers after the global route; the edit's repeaters cost 33 ps on the path they were made for (base +20.3 in a session), so the edit now keeps the repairs off that logic (eb9f941, not yet run); sign-off slack, clocks and electrical after the threshold-voltage stage: setup -10.6 ps at SS on that endpoint, hold +4.8 ps at FF, port registers 37.6 of 44.4 ps
+     - SIGNOFF PASS (29 checks) with the release bars at b6e85df (``signoff run --release``), 296.6 mW, IR drop 1.15% VDD; tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS; port registers 37.9 of 44.4 ps at SS with no clock swap; one slew pin of the second ECO (wire28188/Y, 324.2 of 320 ps) cleared by a threshold-voltage swap; flat clock 610.1 ps insertion and 140.4 ps spread at SS
      - p12_top_route
