@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Three checks of the project's own stand beside the sign-off runs. Each
+Four checks of the project's own stand beside the sign-off runs. Each
 stops with a non-zero exit code when it cannot run, and each has a target
 that runs it on a broken input, which must fail.
 
@@ -150,3 +150,20 @@ succeeds only if the copy misses them. On T10 the copy read 314.9 ps and
      - the OpenSTA session of one corner
    * - ``slow_annotation.txt``, ``fast_annotation.txt``
      - the parasitic annotation report
+
+Threshold-voltage share and utilization
+---------------------------------------
+
+``flow/common/vt_util.tcl`` counts the logic cells of a database by
+threshold voltage and adds up the instance area against the core. Fill and
+decap cells take no part; taps, macros and the hardened tiles count in the
+area at their full outline. It fails when the SLVT share is over 35% of
+the cells (``MAX_SLVT_PCT``) or the utilization over 65% of the core
+(``MAX_UTILIZATION_PCT``), or when the database is missing. The flow runs
+it after each level's placement; ``make top-vt-util`` runs it on the top's
+final database (the ``vt`` variant that sign-off reads).
+``make top-vt-util-broken`` runs it on the same database with the SLVT
+limit at 5%, and passes only if it fails on that limit: on P10's database
+at a848f83 it read "SLVT 4342 of 39579 cells, 11.0% (limit 5.0%)" and
+"FAIL, SLVT share over its limit".
+

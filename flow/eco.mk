@@ -102,3 +102,13 @@ top-vt:
 .PHONY: top-vt-util
 top-vt-util:
 	$(call TOP_RUN,vt_util,6_final,FLOW_VARIANT=$(VT_VARIANT) DESIGN_STAGE=6_final)
+
+# The same check with an SLVT limit under the database's share, which must
+# fail on that limit, not for another reason
+.PHONY: top-vt-util-broken
+top-vt-util-broken:
+	mkdir -p $(TOP_ROOT)/build
+	$(call TOP_RUN,vt_util,6_final_broken,FLOW_VARIANT=$(VT_VARIANT) DESIGN_STAGE=6_final MAX_SLVT_PCT=5) \
+		> $(TOP_ROOT)/build/vt_util_broken.log 2>&1; status=$$?; \
+	grep "^vt_util:" $(TOP_ROOT)/build/vt_util_broken.log; \
+	[ $$status -ne 0 ] && grep -q "^vt_util: FAIL, SLVT share over its limit" $(TOP_ROOT)/build/vt_util_broken.log
