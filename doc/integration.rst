@@ -155,7 +155,7 @@ redistribution layer needs a budget of its own, outside the block's.
    * - top-level grid of ``cbr_top``
      - 2.5%
      - 1.15% on VDD (8.06 mV), 1.53% on VSS
-     - P12 sign-off in ``make signoff`` at b6e85df
+     - P12 sign-off with the release bars at b6e85df
    * - grid inside each ``cbr_tile``
      - 0.5%
      - 0.28%
@@ -297,7 +297,7 @@ is left out.
      - Run
    * - ``cbr_top`` with its tiles and SRAMs
      - 296.6 mW, an estimate
-     - P12 sign-off in ``make signoff`` at b6e85df
+     - P12 sign-off with the release bars at b6e85df
    * - one ``cbr_tile`` instance
      - 11.30 mW
      - T14 sign-off

@@ -243,7 +243,8 @@ passed`` (``lock`` is not applicable outside the project's own folder).
 Its top sign-off was stopped by the kernel's out-of-memory killer 4
 minutes in, because a release run of the top had been started beside it
 (the two sign-off processes held about 10 and 14 GB); the two must run one
-at a time. The same command was run again alone afterwards (below).
+at a time. The same command, run again alone afterwards, was lost when
+the build machine was replaced, together with the build folder.
 
 ``signoff run signoff/cbr_tile.toml -j 2 --release`` and
 ``signoff run signoff/cbr_top.toml -j 6 --release`` at b6e85df, after the
