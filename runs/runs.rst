@@ -294,3 +294,25 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - SIGNOFF PASS (29 checks) with the release bars at b6e85df (``signoff run --release``), 296.6 mW, IR drop 1.15% VDD; tree trimmed at the tree stage, every register branch within 2 ps of its aim at SS; port registers 37.9 of 44.4 ps at SS with no clock swap; one slew pin of the second ECO (wire28188/Y, 324.2 of 320 ps) cleared by a threshold-voltage swap; flat clock 610.1 ps insertion and 140.4 ps spread at SS
      - p12_top_route
+   * - T15
+     - tile
+     - 9088294, ``make signoff`` from an empty build folder
+     - ECO, views and sign-off
+     - +24.7 (sign-off)
+     - 0
+     - +4.25 (sign-off, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (27 checks); every sign-off figure equal to T14's
+     - p13_clean_build
+   * - P13
+     - top
+     - 9088294, ``make signoff`` from an empty build folder, on T15's views
+     - ECO and threshold-voltage stages; sign-off stopped with 24 checks passed and 5 unreported
+     - +17.55 (flow, base)
+     - 0
+     - +7.7 (flow, FF, threshold-voltage stage)
+     - 0
+     - 0
+     - placement, tree and global-route figures equal to P12's; ECO and threshold-voltage figures equal to P12's; scan-sim and top-vt-util pass
+     - p13_clean_build

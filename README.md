@@ -83,7 +83,14 @@ build folder.
 
 A build from an empty folder, `make signoff TOP_CORES=12 ECO_CORES=12` on
 a clean clone at 9088294 (the same flow and RTL as b6e85df), was started
-on the new machine. FROM_EMPTY_STATUS
+on the new machine. Both levels came out with P12's and T14's figures: the tile's sign-off
+passed with 27 checks and every figure equal to T14's (T15), and the top's
+placement, tree, route, ECO and threshold-voltage stages printed P12's
+figures (P13). The stages took 5 hours on 6 threads for the tile and 12
+for the top. The top's sign-off had passed 24 checks, with routing, DRC,
+levels, goals and record still to report, when the build was stopped
+(record T15 and P13). Running the same command again in that
+folder finds every stage current and runs only the two sign-offs.
 
 What is signed off: both levels' `SIGNOFF PASS` with the release bars,
 the project's own scan, reset, threshold-voltage and hand-off checks.
