@@ -121,10 +121,26 @@ the insertion must be at most 200 ps and the skew at most 30 ps, and the
 FF figures are shown. The specification gives these two budgets as
 approximate values, and the check takes them as exact limits.
 
+Each corner also times the data paths between registers, with
+``scan_en`` held at 0 and no uncertainty or derate, and shows the worst
+hold slack (at SS and FF) and the worst setup slack (at SS), each with
+its start and end point. In flat mode they are shown separately for
+endpoints inside a tile instance and for the rest (the top's registers,
+clock gates and SRAMs); in tile mode for the tile alone. The ports carry
+no budget here, so paths from or to a port are not timed. The worst paths
+are searched among the worst 5,000 endpoints of the corner; a group with
+no endpoint among them is shown with the 5,000th slack as a bound. These
+figures are shown and not judged. Set against the same figures of ``make
+tile-clock``, they show how much the tile's own paths change inside the
+top, which sign-off cannot show, because it times the tiles by their
+views; they are not sign-off's slacks, which carry its uncertainty and
+derate.
+
 The check stops with exit code 2 when it cannot run: an input file is
 missing, a library, netlist or parasitics file cannot be read, the
 parasitics give warnings or leave a loaded net unannotated, a line of the
-annotation report cannot be parsed, or a corner does not finish. A sink
+annotation report cannot be parsed, a corner does not finish, or the
+design has no ``scan_en`` port. A sink
 that the clock does not reach, or reaches inverted, fails the corner. With
 ``--dev`` you can time a top without parasitics, and the summary then marks
 the figures as not counting.
@@ -133,7 +149,8 @@ the figures as not counting.
 (``clkbuf_0_clk``) is a BUFx2, with limits of 290 ps insertion and 70 ps
 skew at SS that the real tile meets (258.8 ps and 58.3 ps on T10), and
 succeeds only if the copy misses them. On T10 the copy read 314.9 ps and
-78.2 ps, so both limits catch it.
+78.2 ps, so both limits caught it. On the release tile (T15) it read
+311.2 ps and 66.3 ps, so there only the insertion limit catches it.
 
 .. list-table:: Reports in ``build/flat_clock/flat``, ``tile`` or ``broken``
    :header-rows: 1
@@ -145,7 +162,8 @@ succeeds only if the copy misses them. On T10 the copy read 314.9 ps and
        the corner change and the overall result
    * - ``slow.rpt``, ``fast.rpt``
      - arrivals by group, the derated spread, the port group, the tile
-       instances and the SRAM leads of one corner
+       instances, the SRAM leads and the worst register paths of one
+       corner
    * - ``slow.log``, ``fast.log``
      - the OpenSTA session of one corner
    * - ``slow_annotation.txt``, ``fast_annotation.txt``

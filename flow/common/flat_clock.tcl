@@ -844,6 +844,68 @@ if {$mode eq "flat"} {
     }
 }
 
+# Time the data paths between registers
+# scan_en is held at 0, as in the functional mode. The ports carry no
+# budget here, so only paths from a register to a register, SRAM or clock
+# gate are timed, with no uncertainty and no derate. The figures are
+# shown and not judged: they compare with the same script's tile mode
+# (make tile-clock), not with sign-off, which times the tiles by their
+# views. The worst paths are searched among the worst few thousand
+# endpoints; a group without an endpoint among them is shown as a bound.
+set path_search 5000
+if {[llength [get_ports -quiet scan_en]] == 1} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    give_up "no scan_en port to hold at 0"
+}
+proc worst_paths {min_max count} {
+    global tile_pattern
+    set paths [find_timing_paths -path_delay $min_max -group_path_count $count \
+                   -endpoint_path_count 1 -sort_by_slack]
+    set found {}
+    set last ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        set last $slack
+        set end [get_full_name [get_property $path endpoint]]
+        set group [expr {[regexp $tile_pattern $end] ? "tile" : "other"}]
+        if {![dict exists $found $group]} {
+            set start [get_full_name [get_property $path startpoint]]
+            dict set found $group [list $slack $start $end]
+        }
+    }
+    return [list $found $last [llength $paths]]
+}
+set tile_pattern [expr {$mode eq "flat" ? {^u_tile_\d+/} : {.}}]
+say "timing the register paths"
+set path_rows {}
+foreach min_max [expr {$corner eq "slow" ? {min max} : {min}}] {
+    lassign [worst_paths $min_max $path_search] found last searched
+    set check [dict get {min hold max setup} $min_max]
+    puts $channel ""
+    puts $channel "Worst $check paths between registers, scan_en at 0, no uncertainty or derate ($searched endpoints searched)"
+    foreach group [expr {$mode eq "flat" ? {tile other} : {tile}}] {
+        set label [dict get {tile "into a tile" other "into top or SRAM"} $group]
+        if {$mode ne "flat"} {
+            set label "inside the tile"
+        }
+        if {[dict exists $found $group]} {
+            lassign [dict get $found $group] slack start end
+            puts $channel "  $label: [ps $slack] ps, $start to $end"
+            lappend path_rows [list "$check slack, $label" $slack]
+        } elseif {$last ne "" && $searched == $path_search} {
+            puts $channel "  $label: above [ps $last] ps (no endpoint among the $searched searched)"
+            lappend path_rows [list "$check slack, $label, bound" $last]
+        } else {
+            puts $channel "  $label: no timed path"
+            lappend path_rows [list "$check slack, $label" ""]
+        }
+    }
+}
+
 # Judge the corner
 puts $channel ""
 puts $channel [format "%-44s %10s %10s  %s" check value limit result]
@@ -858,6 +920,10 @@ if {$mode eq "flat"} {
 } else {
     judge $channel "insertion inside the tile" $high $max_insertion [expr {$slow ? "max" : "shown"}]
     judge $channel "skew inside the tile" $skew $max_spread_slow [expr {$slow ? "max" : "shown"}]
+}
+foreach row $path_rows {
+    lassign $row label value
+    judge $channel $label $value - shown
 }
 set result [expr {[llength $failures] == 0 ? "pass" : "FAIL"}]
 puts $channel ""
