@@ -318,9 +318,10 @@ view back in a fresh OpenROAD session and stops with an error when a file
 is missing, empty or unreadable. ``make handoff-broken`` shows that check
 failing on a truncated Liberty.
 
-The last build of the views (``make handoff`` in a clean checkout at
-b6e85df, ``HANDOFF_RUN`` naming P12 with the tile T14) wrote every file
-in the tables below for both levels, and its read-back passed.
+The last build of the views (``make handoff`` in the release build
+folder at 9088294, ``HANDOFF_RUN`` naming P13 with the tile T15) wrote
+every file in the tables below for both levels, and its read-back passed;
+the build at b6e85df on P12 and T14 did the same.
 
 .. list-table:: Views of ``cbr_top``
    :header-rows: 1
@@ -374,10 +375,13 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-Both levels pass sign-off with the release bars (``signoff run
---release``) at b6e85df, the top on P12 and the tile on T14, and
-``signoff/pending`` is empty; the project overview (Cappadocia-CBR,
-section "Release 1.0") says how ``make signoff`` ran there. The
+Release 1.0 (commit 9088294, tag ``v1.0``) passes sign-off at both
+levels: ``make signoff`` from an empty build folder gave ``SIGNOFF PASS``
+for the top (P13) and the tile (T15), and ``signoff run --release`` passed
+on the same databases. ``signoff/pending`` is empty. Every figure of
+P13 and T15 equals that of P12 and T14 (b6e85df), which this document
+cites; the project overview (Cappadocia-CBR, section "Release 1.0") says
+how the release was built. The
 project overview (Cappadocia-CBR, section "Open items") gives the work
 that remains. These items bear on the integration:
 

@@ -303,16 +303,16 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - +4.25 (sign-off, FF)
      - 0
      - 0
-     - SIGNOFF PASS (27 checks); every sign-off figure equal to T14's
+     - SIGNOFF PASS (27 checks) in ``make signoff`` and with the release bars (``signoff run --release``) at 9088294; every sign-off figure equal to T14's
      - p13_clean_build
    * - P13
      - top
      - 9088294, ``make signoff`` from an empty build folder, on T15's views
-     - ECO and threshold-voltage stages; sign-off stopped with 24 checks passed and 5 unreported
-     - +17.55 (flow, base)
+     - GDS; ECO and threshold-voltage stages; sign-off (release 1.0)
+     - +17.8 (sign-off; flow base +17.55)
      - 0
-     - +7.7 (flow, FF, threshold-voltage stage)
+     - +4.8 (sign-off, FF; flow +7.7 after the threshold-voltage stage)
      - 0
      - 0
-     - placement, tree and global-route figures equal to P12's; ECO and threshold-voltage figures equal to P12's; scan-sim and top-vt-util pass
+     - SIGNOFF PASS (29 checks) in ``make signoff`` from an empty build folder (second invocation, every stage kept) and with the release bars (``signoff run --release``) at 9088294; every stage and sign-off figure equal to P12's; top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P12 (610.1 ps, 140.4 ps at SS)
      - p13_clean_build

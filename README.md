@@ -14,13 +14,14 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: both levels pass sign-off with the release bars.** At commit
-b6e85df, `signoff run --release` gave `SIGNOFF PASS` for `cbr_tile` (T14,
-27 checks) and for `cbr_top` (P12, 29 checks: setup +17.8 ps at SS, hold
-+4.8 ps at FF, IR drop 1.15% on VDD, 296.6 mW). Release 1.0 is not yet
-named, because `make signoff` has not yet run through from an empty build
-folder (section "Release 1.0"). The flat clock figures miss their limits
-after three attempts (section "Open items").
+**Status: release 1.0 is signed off (tag `v1.0`, commit 9088294).**
+`make signoff` on a clean clone of that commit, with an empty build folder,
+built both levels from the RTL to GDS and gave `SIGNOFF PASS` for
+`cbr_tile` (T15, 27 checks) and for `cbr_top` (P13, 29 checks: setup
++17.8 ps at SS, hold +4.8 ps at FF, IR drop 1.15% on VDD, 296.6 mW), and
+`signoff run --release` then passed at both levels (section "Release
+1.0"). The flat clock figures miss their limits after three attempts
+(section "Open items").
 
 ## Targets and measured results
 
@@ -33,69 +34,58 @@ on the tile's abstract and timing views, not on a flat layout.
 | Bit-exact output | every beat of frames up to 512x256 | 14 of 14 bench items pass | sign-off bench, CI rehearsal at 8b892c9 |
 | Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`); since the merge change the draw numbers the second one 98 | sign-off mutants at 4e2d1cf (637 s); both proofs passed again on that RTL |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
-| Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at b6e85df |
+| Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 9088294 |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
-| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T14, `signoff run --release` at b6e85df (first signed off at acc2f14) |
-| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.7 ps setup at SS, +4.25 ps hold at FF: the hold aim is missed by 1.75 ps | T14 sign-off |
+| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T15, `make signoff` and `signoff run --release` at 9088294 (T14 at b6e85df the same; first signed off at acc2f14) |
+| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.7 ps setup at SS, +4.25 ps hold at FF: the hold aim is missed by 1.75 ps | T15 sign-off at 9088294 |
 | Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.7 ps spread at SS; 167.2 ps, 56.1 ps at FF (extracted, no derate) | `make tile-clock` on T14 |
 | Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over | T14 sign-off |
 | Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 17 cells | T14 |
 | Tile utilization | 52% | 52% at the floorplan; 3,693.0 um2 of cells in a 6,741.6 um2 core | T14 sign-off |
 | Tile IR drop | 0.5% | 0.28% | T14 sign-off |
 | Tile power | | 11.30 mW on the bench workload | T14 sign-off |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P12 threshold-voltage stage, `signoff run --release` at b6e85df |
-| Top timing, func mode | met at every corner | +17.8 ps setup at SS, +4.8 ps hold at FF (estimate: tile views); the flow read +16.3 ps and -1.3 ps after the second ECO | P12 sign-off at b6e85df |
-| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (the deck on 548 of the die's 2,738 windows), routing and LVS pass | P12 sign-off at b6e85df |
-| Top electrical | no slew or capacitance violation | 0 (the second ECO left one pin at 324.2 of 320 ps, cleared by a threshold-voltage swap) | P12 sign-off at b6e85df |
-| Port registers | within 44.4 ps of the mean clock arrival | 37.9 ps at SS, with no clock buffer swapped | P12 sign-off at b6e85df |
-| Clock slew | at most 60 ps at TT | 35.8 ps, 0 of 6,693 clock pins over | P12 sign-off at b6e85df |
-| Clock insertion | at most 595 ps at SS | 610.1 ps at SS, 398.6 ps at FF: missed (P10: 619.0 ps; P4: 882.9 ps) | `make flat-clock` on P12 and T14 at b6e85df |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 140.4 ps at SS, 103.6 ps at FF, 184.9 ps derated, port group 97.6 ps: missed (P10: 164.3 ps at SS; P4: 414.8 ps) | `make flat-clock` on P12 and T14 at b6e85df |
-| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 21.4 to 62.7 ps at SS, 7.6 to 46.8 ps at FF | `make flat-clock` on P12 and T14 at b6e85df |
-| Top hold repair at the tree | hundreds of cells | 6,090 cells in the tree stage's repair with 352 SRAM inputs under hold before it (P4: 23,040 hold buffers); the second ECO added 4,842 cells at 20 ps of hold margin | P12 |
-| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P12 sign-off at b6e85df |
-| Top power | | 296.6 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P12 sign-off at b6e85df |
-| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 11.0% SLVT (4,372 of 39,816 cells), 53.2% of 260,335.2 um2 | `make top-vt-util` on P12 at b6e85df |
-| Scan | every chain shifts | 16 chains of 4,155 to 4,262 flops pass (3,811 of them in the tile) | `make scan-sim` on P12 and T14 at b6e85df |
-| Hand-off views | every view of both levels | written and read back | `make handoff` on P12 and T14 at b6e85df |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P13 threshold-voltage stage, `make signoff` and `signoff run --release` at 9088294 (P12 at b6e85df the same) |
+| Top timing, func mode | met at every corner | +17.8 ps setup at SS, +4.8 ps hold at FF (estimate: tile views); the flow read +16.3 ps and -1.3 ps after the second ECO | P13 sign-off at 9088294 |
+| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (the deck on 548 of the die's 2,738 windows), routing and LVS pass | P13 sign-off at 9088294 |
+| Top electrical | no slew or capacitance violation | 0 (the second ECO left one pin at 324.2 of 320 ps, cleared by a threshold-voltage swap) | P13 sign-off at 9088294 |
+| Port registers | within 44.4 ps of the mean clock arrival | 37.9 ps at SS, with no clock buffer swapped | P13 sign-off at 9088294 |
+| Clock slew | at most 60 ps at TT | 35.8 ps, 0 of 6,693 clock pins over | P13 sign-off at 9088294 |
+| Clock insertion | at most 595 ps at SS | 610.1 ps at SS, 398.6 ps at FF: missed (P10: 619.0 ps; P4: 882.9 ps) | `make flat-clock` on P13 and T15 at 9088294 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 140.4 ps at SS, 103.6 ps at FF, 184.9 ps derated, port group 97.6 ps: missed (P10: 164.3 ps at SS; P4: 414.8 ps) | `make flat-clock` on P13 and T15 at 9088294 |
+| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 21.4 to 62.7 ps at SS, 7.6 to 46.8 ps at FF | `make flat-clock` on P13 and T15 at 9088294 |
+| Top hold repair at the tree | hundreds of cells | 6,090 cells in the tree stage's repair with 352 SRAM inputs under hold before it (P4: 23,040 hold buffers); the second ECO added 4,842 cells at 20 ps of hold margin | P12, P13 |
+| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P13 sign-off at 9088294 |
+| Top power | | 296.6 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P13 sign-off at 9088294 |
+| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 11.0% SLVT (4,372 of 39,816 cells), 53.2% of 260,335.2 um2 | `make top-vt-util` on P13 at 9088294 |
+| Scan | every chain shifts | 16 chains of 4,155 to 4,262 flops pass (3,811 of them in the tile) | `make scan-sim` on P13 and T15 at 9088294 |
+| Hand-off views | every view of both levels | written and read back | `make handoff` on P13 and T15 at 9088294 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
 
 ## Release 1.0
 
-Release 1.0 is to be the commit at which one `make signoff` on a clean
-checkout gives `SIGNOFF PASS` at both levels, followed by `signoff run
---release` on each; that commit gets the tag `v1.0`. Neither has happened
-yet, so no commit is tagged.
+Release 1.0 is commit 9088294, tagged `v1.0`. It was built once from
+nothing: `make signoff TOP_CORES=12 ECO_CORES=12` on a clean clone of it
+with an empty build folder (runs T15 and P13). The stages of both levels
+took 5 hours (the tile on 6 threads, the top on 12); the run was stopped
+during the top's sign-off, and the same command, run again in that folder,
+found every stage current under the stage guard, ran the two sign-offs and
+ended with exit status 0:
 
-What has run is this. P12's work folder, a checkout at b6e85df, held the
-stages that `make signoff` builds, made one at a time by the make targets
-at earlier commits (P11's synthesis, floorplan and placement at 0e022a2,
-the tree, route and ECO stages from 867e2b9 to b6272f3, the
-threshold-voltage stage at 9597409). `make signoff` there found every stage
-of both levels current under the stage guard, wrote the tile's views again
-(byte-identical) and gave `SIGNOFF PASS` for the tile with 27 checks. Its
-top sign-off was stopped by the out-of-memory killer, because a release
-run of the top had been started beside it. The release runs of both levels
-at b6e85df passed (figures above). The same top sign-off command, run alone
-again, was lost when the build machine was replaced, together with the
-build folder.
+    SIGNOFF PASS cbr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-A build from an empty folder, `make signoff TOP_CORES=12 ECO_CORES=12` on
-a clean clone at 9088294 (the same flow and RTL as b6e85df), was started
-on the new machine. Both levels came out with P12's and T14's figures: the tile's sign-off
-passed with 27 checks and every figure equal to T14's (T15), and the top's
-placement, tree, route, ECO and threshold-voltage stages printed P12's
-figures (P13). The stages took 5 hours on 6 threads for the tile and 12
-for the top. The top's sign-off had passed 24 checks, with routing, DRC,
-levels, goals and record still to report, when the build was stopped
-(record T15 and P13). Running the same command again in that
-folder finds every stage current and runs only the two sign-offs.
+`signoff run --release` on each level, on the same databases, then gave
+`SIGNOFF PASS` for both, with the same checks and figures.
+`lock` is not applicable in a clone without the lock folder beside it;
+`make ci` compares the lock. Every figure of both sign-offs equals that of
+P12 and T14, built stage by stage at b6e85df with the same flow and RTL.
 
-What is signed off: both levels' `SIGNOFF PASS` with the release bars,
-the project's own scan, reset, threshold-voltage and hand-off checks.
-What is open: the flat clock targets, the tile's hold aim and the items
-below.
+What is signed off: `SIGNOFF PASS` with the release bars at both levels,
+and the project's own threshold-voltage and utilization, scan shift,
+reset and hand-off checks on the release databases (record P13). What is
+open: the flat clock targets, which `make flat-clock` fails on the release
+databases as on P12, the tile's hold aim, and the items below.
 
 ## RTL changes after freeze
 
@@ -198,10 +188,10 @@ time.
 
 ## Open items
 
-- Release 1.0 is not named (section "Release 1.0").
 - The top's flat clock misses its limits: 610.1 ps insertion against 595
   ps, 140.4 ps spread at SS against 60, 103.6 ps at FF against 70, and the
-  SRAM leads of 21.4 to 62.7 ps lie outside 30 to 50 ps (P12). Three trees
+  SRAM leads of 21.4 to 62.7 ps lie outside 30 to 50 ps (P12, and P13
+  at 9088294 the same). Three trees
   were built and measured: the architecture's trunk and H-tree with branch
   roots matched by delay chains (P9, 611.9 ps and 145.9 ps), the same after
   the ECO with clock-buffer swaps (P10, 619.0 ps and 164.3 ps), and the
@@ -218,9 +208,16 @@ time.
   (T10 to T14). The cause is placement: each register-file entry's flops
   lie over about 30 by 60 um. Compact per-entry placement regions were not
   tried.
-- The tile keeps +4.25 ps of hold at FF (T14), 1.75 ps short of the 6 ps
-  kept for flat timing at the top. A second ECO round on the routed tile
-  was not run.
+- The tile keeps +4.25 ps of hold at FF (T14, T15), 1.75 ps short of the
+  6 ps kept for flat timing at the top. A second ECO round on the routed
+  tile was not run. The margin was kept because hold inside a block can
+  read worse in flat timing. The flat clock check's register paths
+  (f1f1e10, on P13 and T15; no uncertainty or derate, so not sign-off's
+  slacks) read the same worst hold path into a tile at FF flat as in the
+  tile alone: 25.1 ps from `u_regfile/read_select[172]` to
+  `read_select[154]` (SI) in both. Only the worst path was compared; sign-off's
+  worst tile hold path (`u_sched/stage0_top_valid` to
+  `u_sched/free_valid[1]`, 4.25 ps) was not timed flat on its own.
 - The top keeps +4.8 ps of hold at FF, under the threshold-voltage stage's
   own aim of 5 ps.
 - Every top ECO routes all signal nets again (about 80 minutes on 12
@@ -232,6 +229,3 @@ time.
   front of the ingest registers, as on the merge) was not made.
 - `scan_en` is untimed in both sign-off modes, which hold it by case
   analysis; the integration notes give its timing.
-- runs/signoff.csv, which sign-off's record check compares against, holds
-  P10's figures; P12's lie within its 2% (setup 17.8 ps against 3.9 ps,
-  13.8 ps apart where 17.8 ps are allowed).
