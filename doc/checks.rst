@@ -134,7 +134,11 @@ figures are shown and not judged. Set against the same figures of ``make
 tile-clock``, they show how much the tile's own paths change inside the
 top, which sign-off cannot show, because it times the tiles by their
 views; they are not sign-off's slacks, which carry its uncertainty and
-derate.
+derate. With ``--hold-to PIN``, a pin inside the tile such as the
+endpoint of sign-off's worst hold path of the tile alone, each corner also
+shows the worst hold slack into that pin, in the tile alone or in each of
+the 16 instances with the worst of them in the summary; a name that
+matches no single pin stops the run.
 
 The check stops with exit code 2 when it cannot run: an input file is
 missing, a library, netlist or parasitics file cannot be read, the

@@ -11,7 +11,7 @@ jobs=2
 swap=""
 expect_fail=0
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-unset FLAT_CLOCK_DEV FLAT_CLOCK_MAX_INSERTION FLAT_CLOCK_MAX_SKEW FLAT_CLOCK_MIN_LEAD FLAT_CLOCK_MAX_LEAD
+unset FLAT_CLOCK_DEV FLAT_CLOCK_HOLD_TO FLAT_CLOCK_MAX_INSERTION FLAT_CLOCK_MAX_SKEW FLAT_CLOCK_MIN_LEAD FLAT_CLOCK_MAX_LEAD
 export TOP_NETLIST=$root/build/top/results/asap7/cbr_top/vt/6_final.v
 export TOP_SPEF=$root/build/top/results/asap7/cbr_top/vt/6_final.spef
 export TILE_NETLIST=$root/build/tile/results/asap7/cbr_tile/eco/6_final.v
@@ -31,6 +31,7 @@ usage: $0 [options]
   --min-lead PS          least SRAM clock lead, at SS and FF, in place of the specification's
   --max-lead PS          most SRAM clock lead at SS in place of the specification's
   --swap-cell INST=CELL  time a copy of the tile netlist with INST made a CELL
+  --hold-to PIN          also show the worst hold slack into PIN, a pin inside the tile
   --expect-fail          succeed only if a limit is missed
   --jobs N               corners at once, 1 or 2 (default 2, one thread each)
   --out DIR              report folder (default build/flat_clock/MODE)
@@ -51,6 +52,7 @@ while [ $# -gt 0 ]; do
         --min-lead) export FLAT_CLOCK_MIN_LEAD=$2; shift ;;
         --max-lead) export FLAT_CLOCK_MAX_LEAD=$2; shift ;;
         --swap-cell) swap=$2; shift ;;
+        --hold-to) export FLAT_CLOCK_HOLD_TO=$2; shift ;;
         --expect-fail) expect_fail=1 ;;
         --jobs) jobs=$2; shift ;;
         --out) out=$(realpath -ms "$2"); shift ;;

@@ -906,6 +906,37 @@ foreach min_max [expr {$corner eq "slow" ? {min max} : {min}}] {
     }
 }
 
+# Time the hold paths into one named pin of the tile
+# FLAT_CLOCK_HOLD_TO names a pin inside the tile, such as the endpoint of
+# sign-off's worst hold path of the tile alone. Its worst hold slack is
+# shown for the tile alone, or over the 16 instances in flat mode, so that
+# the same endpoint can be set against itself alone and in the top.
+set hold_to [env_or FLAT_CLOCK_HOLD_TO ""]
+if {$hold_to ne ""} {
+    set pattern [string map {[ {\[} ] {\]}} $hold_to]
+    set named_worst ""
+    puts $channel ""
+    puts $channel "Hold paths into $hold_to, scan_en at 0, no uncertainty or derate"
+    foreach tile $tiles {
+        set name [expr {$tile eq "" ? $pattern : "$tile/$pattern"}]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            give_up "expected one pin $name, found [llength $pin]"
+        }
+        set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] != 1 || ![string is double -strict [get_property [lindex $paths 0] slack]]} {
+            give_up "no timed hold path into $name"
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        puts $channel "  [ps $slack] ps from [get_full_name [get_property $path startpoint]] to [get_full_name $pin]"
+        if {$named_worst eq "" || $slack < $named_worst} {
+            set named_worst $slack
+        }
+    }
+    lappend path_rows [list "hold slack, named tile pin" $named_worst]
+}
+
 # Judge the corner
 puts $channel ""
 puts $channel [format "%-44s %10s %10s  %s" check value limit result]
