@@ -186,6 +186,14 @@ closure-checks``, run one by one):
   setup path into a tile flat starts in the top
   (``u_distribution/slot_valid[0]`` to ``u_tile_15/row_need_b``).
 
+  With ``--hold-to 'u_sched/free_valid[1]$_SDFFE_PN0P_/D'`` (022879e), the
+  endpoint of sign-off's worst hold path of the tile alone (4.25 ps at
+  FF), the script read 30.9 ps at FF and 87.0 ps at SS in the tile alone,
+  and 30.2 ps and 85.9 ps at the worst of the 16 instances flat (30.2 to
+  30.4 ps at FF in 15 of them, 39.7 ps in ``u_tile_0``, whose worst path
+  starts at another register). On that path the tile loses 0.7 ps inside
+  the top.
+
 - ``make handoff`` with ``HANDOFF_RUN`` naming this run: PASS; every
   view of both levels written and read back (13 files of each level).
 

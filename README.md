@@ -215,9 +215,12 @@ time.
   (f1f1e10, on P13 and T15; no uncertainty or derate, so not sign-off's
   slacks) read the same worst hold path into a tile at FF flat as in the
   tile alone: 25.1 ps from `u_regfile/read_select[172]` to
-  `read_select[154]` (SI) in both. Only the worst path was compared; sign-off's
-  worst tile hold path (`u_sched/stage0_top_valid` to
-  `u_sched/free_valid[1]`, 4.25 ps) was not timed flat on its own.
+  `read_select[154]` (SI) in both. Into the endpoint of sign-off's worst
+  tile hold path (`u_sched/free_valid[1]`, 4.25 ps at sign-off), the same
+  script with `--hold-to` (022879e) reads 30.9 ps alone and 30.2 ps at
+  the worst of the 16 instances flat, so the tile loses 0.7 ps of its
+  4.25 ps inside the top on that path. Other tile paths were not compared
+  one by one.
 - The top keeps +4.8 ps of hold at FF, under the threshold-voltage stage's
   own aim of 5 ps.
 - Every top ECO routes all signal nets again (about 80 minutes on 12
