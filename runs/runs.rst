@@ -316,3 +316,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - SIGNOFF PASS (29 checks) in ``make signoff`` from an empty build folder (second invocation, every stage kept) and with the release bars (``signoff run --release``) at 9088294; every stage and sign-off figure equal to P12's; top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P12 (610.1 ps, 140.4 ps at SS)
      - p13_clean_build
+   * - T16
+     - tile
+     - 949658f, ``make tile-eco`` on a copy of T15 with ``eco`` as base and ``eco2`` as result (experiment, not in the flow)
+     - second ECO round; sign-off slack, electrical and clocks only
+     - +24.2 (sign-off, ``--only``)
+     - 0
+     - +10.4 (sign-off, FF, ``--only``)
+     - 0
+     - 0
+     - 11 hold buffers; flow hold at FF 4.3 to 10.4 ps; full sign-off, views and the top not run
+     - t16_tile_second_eco

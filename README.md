@@ -209,9 +209,12 @@ time.
   lie over about 30 by 60 um. Compact per-entry placement regions were not
   tried.
 - The tile keeps +4.25 ps of hold at FF (T14, T15), 1.75 ps short of the
-  6 ps kept for flat timing at the top. A second ECO round on the routed
-  tile was not run. The margin was kept because hold inside a block can
-  read worse in flat timing. The flat clock check's register paths
+  6 ps kept for flat timing at the top. A second ECO round on a copy of
+  the routed tile (T16, 11 hold buffers) read +10.4 ps of hold and +24.2
+  ps of setup in sign-off's timing checks, but is not in the flow yet:
+  the top was not rebuilt on it, and its full sign-off was not run. The
+  margin was kept because hold inside a block can read worse in flat
+  timing. The flat clock check's register paths
   (f1f1e10, on P13 and T15; no uncertainty or derate, so not sign-off's
   slacks) read the same worst hold path into a tile at FF flat as in the
   tile alone: 25.1 ps from `u_regfile/read_select[172]` to
