@@ -160,7 +160,7 @@ images:
 
 # Layout pictures of both routed levels
 images-final:
-	IMAGE_DB=build/tile/results/asap7/cbr_tile/eco/6_final.odb \
+	IMAGE_DB=build/tile/results/asap7/cbr_tile/eco2/6_final.odb \
 		IMAGE_FILE=doc/images/cbr_tile_final.png $(IMAGE)
 	IMAGE_DB=build/top/results/asap7/cbr_top/vt/6_final.odb \
 		IMAGE_FILE=doc/images/cbr_top_final.png $(IMAGE)
@@ -176,11 +176,15 @@ ir-map:
 	IR_DB=build/top/results/asap7/cbr_top/vt/6_final.odb IR_CSV=$(IR_RUN)/ir/VDD.voltage.csv \
 		IR_IMAGE=doc/images/cbr_top_ir.png openroad -no_init -exit -threads 4 flow/top/ir_map.tcl
 
-# Both levels to GDS and through their ECO stage, the top through its
+# Both levels to GDS and through their ECO stages, the top through its
 # threshold-voltage stage, then the sign-off runs, tile first
+# The top is implemented on the views of the tile's first ECO round, and its
+# ECO and threshold-voltage stages read those of the second.
 signoff: tile-final
 	$(MAKE) tile-eco
-	$(MAKE) tile-abstract TILE_VARIANT=eco TILE_VIEW_STAGE=6_final
+	$(MAKE) tile-abstract TILE_VARIANT=$(TILE_PLAN_VARIANT) TILE_VIEW_STAGE=6_final
+	$(MAKE) tile-eco2
+	$(MAKE) tile-abstract TILE_VARIANT=$(TILE_FINAL_VARIANT) TILE_VIEW_STAGE=6_final
 	$(MAKE) top-place
 	$(MAKE) top-cts
 	$(MAKE) top-route

@@ -23,21 +23,22 @@ TOP_WORK ?= $(TOP_BUILD)
 # The tile's own edit: a buffer beside each clock sink far from its leaf
 TILE_ECO_EDIT := $(ECO_ROOT)/flow/tile/eco_clock.tcl
 
-# $(call eco_stamp,MODE,WORK_HOME,DESIGN,BASE_VARIANT,EDIT_SCRIPT)
+# $(call eco_stamp,MODE,WORK_HOME,DESIGN,BASE_VARIANT,EDIT_SCRIPT,INPUT_FILES)
 eco_stamp = python3 $(ECO_ROOT)/flow/common/eco_stamp.py $(1) \
 	--base $(2)/results/asap7/$(3)/$(4) --results $(2)/results/asap7/$(3)/$(ECO_VARIANT) \
-	--stamps $(2)/stamps/$(ECO_VARIANT) --script $(ECO_SCRIPT) $(if $(5),--extra $(5)) $(ECO_SETTINGS)
+	--stamps $(2)/stamps/$(ECO_VARIANT) --script $(ECO_SCRIPT) $(if $(5),--extra $(5)) \
+	$(foreach input,$(6),--input $(input)) $(ECO_SETTINGS)
 
 # Run the ECO, then the flow's final report and GDS on its database
 # The flow copies 6_final.sdc from 5_route.sdc, which the ECO variant does
 # not have, so it is copied from the ECO's own SDC.
-# $(call eco_run,CONFIG,WORK_HOME,DESIGN,BASE_VARIANT,ARGS,EDIT_SCRIPT)
+# $(call eco_run,CONFIG,WORK_HOME,DESIGN,BASE_VARIANT,ARGS,EDIT_SCRIPT,INPUT_FILES)
 eco_run = \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(5) $(ECO_SETTINGS) ECO_BASE_VARIANT=$(4) \
 		$(if $(6),ECO_EDIT_TCL=$(6)) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco) && \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(5) do-6_report do-gds) && \
 	cp $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_1_fill.sdc $(2)/results/asap7/$(3)/$(ECO_VARIANT)/6_final.sdc && \
-	$(call eco_stamp,record,$(2),$(3),$(4),$(6))
+	$(call eco_stamp,record,$(2),$(3),$(4),$(6),$(7))
 
 # Redo the ECO when the base results, the script or the margins change
 # A check that finds the stage current exits 0, one that finds it out of
@@ -45,6 +46,31 @@ eco_run = \
 tile-eco:
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TILE_WORK),cbr_tile,$(TILE_VARIANT),$(TILE_ECO_EDIT)) || \
 	{ [ $$? = 3 ] && $(call eco_run,$(TILE_CONFIG),$(TILE_WORK),cbr_tile,$(TILE_VARIANT),NUM_CORES=$(ECO_CORES),$(TILE_ECO_EDIT)); }
+
+# The tile's second round, on the routed first round
+# The first round repairs hold on the base's wires, and the full detailed
+# route of the signal nets that follows moved the worst hold path under its
+# margin: 4.3 ps at FF after a repair to 10 ps (run T15). The second round
+# starts from the wires that sign-off reads; on a copy of T15 it added 11
+# hold buffers and read +10.4 ps of hold at FF and +24.2 ps of setup at SS
+# in sign-off's timing checks (run T16). The edit runs again so that the
+# round repairs even where nothing violates; on a routed first round it
+# finds no clock sink to move.
+.PHONY: tile-eco2
+tile-eco2: ECO_VARIANT = $(TILE_FINAL_VARIANT)
+tile-eco2:
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TILE_WORK),cbr_tile,$(TILE_PLAN_VARIANT),$(TILE_ECO_EDIT)) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TILE_CONFIG),$(TILE_WORK),cbr_tile,$(TILE_PLAN_VARIANT),NUM_CORES=$(ECO_CORES),$(TILE_ECO_EDIT)); }
+
+# The top's ECO and threshold-voltage stages read the tile's final views
+# The top's stages up to its final report are implemented on the views of
+# the tile's first round (TILE_VIEWS). Its ECO takes the second round's in
+# their place, which holds only while the two abstracts are the same file:
+# a changed abstract redoes the top from its floorplan on the final views.
+TILE_PLAN_VIEWS = $(if $(TILE_VIEWS),$(abspath $(TILE_VIEWS)),$(TILE_WORK)/results/asap7/cbr_tile/$(TILE_PLAN_VARIANT))
+TOP_FINAL_ARGS = NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TILE_FINAL_VIEWS)
+TILE_SAME_ABSTRACT = cmp -s $(TILE_PLAN_VIEWS)/cbr_tile.lef $(TILE_FINAL_VIEWS)/cbr_tile.lef || \
+	{ echo "The tile's abstract in $(TILE_FINAL_VIEWS) differs from the one in $(TILE_PLAN_VIEWS) that the top was implemented on; redo the top on the final views."; exit 1; }
 
 # The top's own edit: split capture-gate enables, keep hold buffers off the
 # handshake trunks
@@ -67,8 +93,9 @@ top-eco: ECO_HOLD_MARGIN = 20
 # up to 328.6 ps at sign-off (P10's fourth full ECO).
 top-eco: ECO_SLEW_MARGIN = 30
 top-eco:
-	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base,$(TOP_ECO_EDIT)) || \
-	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,base,$(TOP_ARGS),$(TOP_ECO_EDIT)); }
+	$(TILE_SAME_ABSTRACT)
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base,$(TOP_ECO_EDIT),$(TILE_FINAL_VIEW_FILES)) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,base,$(TOP_FINAL_ARGS),$(TOP_ECO_EDIT),$(TILE_FINAL_VIEW_FILES)); }
 
 # The top's threshold-voltage stage: swaps on the ECO's routed database for
 # the port registers' clock window and the last hold endpoints, with no wire
@@ -94,8 +121,9 @@ top-vt: ECO_VARIANT = $(VT_VARIANT)
 top-vt: ECO_SCRIPT = $(VT_SCRIPT)
 top-vt: ECO_SETTINGS = $(VT_SETTINGS)
 top-vt:
-	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,eco) || \
-	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,eco,$(TOP_ARGS)); }
+	$(TILE_SAME_ABSTRACT)
+	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,eco,,$(TILE_FINAL_VIEW_FILES)) || \
+	{ [ $$? = 3 ] && $(call eco_run,$(TOP_CONFIG),$(TOP_WORK),cbr_top,eco,$(TOP_FINAL_ARGS),,$(TILE_FINAL_VIEW_FILES)); }
 
 # Threshold-voltage share and utilization of the top's final database, the
 # one that sign-off reads

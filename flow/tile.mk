@@ -7,6 +7,17 @@ TILE_CONFIG := $(TILE_ROOT)/flow/tile/config.mk
 include $(TILE_ROOT)/flow/tile/clock_pin.mk
 TILE_WORK ?= $(TILE_ROOT)/build/tile
 TILE_VARIANT ?= base
+
+# The tile's results of its first ECO round give the views that the top is
+# implemented on, and those of its second round (the final database, which
+# sign-off reads) the views that the top's ECO and threshold-voltage stages
+# read. The second round adds only cells inside the tile, so the abstract
+# stays the same and only the timing views change.
+TILE_PLAN_VARIANT := eco
+TILE_FINAL_VARIANT := eco2
+TILE_FINAL_VIEWS = $(TILE_WORK)/results/asap7/cbr_tile/$(TILE_FINAL_VARIANT)
+TILE_FINAL_VIEW_FILES = $(addprefix $(TILE_FINAL_VIEWS)/,cbr_tile.lef cbr_tile_slow.lib cbr_tile_typ.lib \
+	cbr_tile_fast.lib 6_final.gds)
 TILE_MAKE = cd $(TILE_ROOT) && $(call orfs,$(TILE_CONFIG),$(TILE_WORK),FLOW_VARIANT=$(TILE_VARIANT) $(1))
 TILE_RUN = $(call TILE_MAKE,run RUN_SCRIPT=$(TILE_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) $(3))
 

@@ -12,9 +12,10 @@ name = "shift"
 sdc = ["flow/tile/cbr_tile_shift.sdc"]
 
 [files]
+# The tile's second ECO round is its final database
 synth = "build/tile/results/asap7/cbr_tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/cbr_tile/eco/6_final.odb"
-gds = "build/tile/results/asap7/cbr_tile/eco/6_final.gds"
+odb = "build/tile/results/asap7/cbr_tile/eco2/6_final.odb"
+gds = "build/tile/results/asap7/cbr_tile/eco2/6_final.gds"
 
 # The top's bench instantiates the strip-buffer SRAMs around the tiles
 [[macro]]

@@ -7,9 +7,10 @@ design = "design.json"
 # times its usual time
 patience = 4
 
-# The tile's views come from its own run; -D tile_views=DIR points elsewhere
+# The tile's final views come from its second ECO round; -D tile_views=DIR
+# points elsewhere
 [vars]
-tile_views = "build/tile/results/asap7/cbr_tile/eco"
+tile_views = "build/tile/results/asap7/cbr_tile/eco2"
 
 [[mode]]
 name = "func"

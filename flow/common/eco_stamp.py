@@ -50,6 +50,10 @@ def current_entries(options):
         if not extra.is_file():
             raise StampError(f"{extra} does not exist")
         entries[f"script/{extra.name}"] = digest_file(extra)
+    for source in options.input:
+        if not source.is_file():
+            raise StampError(f"{source} does not exist")
+        entries[f"input/{source.name}"] = digest_file(source)
     for setting in options.settings:
         name, separator, value = setting.partition("=")
         if not separator or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
@@ -139,6 +143,8 @@ def main():
     parser.add_argument("--script", type=Path, required=True, help="the ECO script")
     parser.add_argument("--extra", type=Path, action="append", default=[],
                         help="a script that the ECO sources, such as the level's edit")
+    parser.add_argument("--input", type=Path, action="append", default=[],
+                        help="another file that the ECO reads, such as a macro's view")
     parser.add_argument("settings", nargs="*", metavar="VAR=VALUE", help="settings that the ECO reads")
     options = parser.parse_intermixed_args()
     try:

@@ -14,8 +14,8 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 unset FLAT_CLOCK_DEV FLAT_CLOCK_HOLD_TO FLAT_CLOCK_MAX_INSERTION FLAT_CLOCK_MAX_SKEW FLAT_CLOCK_MIN_LEAD FLAT_CLOCK_MAX_LEAD
 export TOP_NETLIST=$root/build/top/results/asap7/cbr_top/vt/6_final.v
 export TOP_SPEF=$root/build/top/results/asap7/cbr_top/vt/6_final.spef
-export TILE_NETLIST=$root/build/tile/results/asap7/cbr_tile/eco/6_final.v
-export TILE_SPEF=$root/build/tile/results/asap7/cbr_tile/eco/6_final.spef
+export TILE_NETLIST=$root/build/tile/results/asap7/cbr_tile/eco2/6_final.v
+export TILE_SPEF=$root/build/tile/results/asap7/cbr_tile/eco2/6_final.spef
 
 usage() {
     cat <<EOF

@@ -118,7 +118,7 @@ if [ $broken = 1 ]; then
 fi
 
 # Name the inputs of each level
-tile_stage=build/tile/results/asap7/cbr_tile/eco
+tile_stage=build/tile/results/asap7/cbr_tile/eco2
 top_stage=build/top/results/asap7/cbr_top/vt
 tile_views=${TILE_VIEWS:-$tile_stage}
 declare -A stage=([tile]=$tile_stage [top]=$top_stage)

@@ -40,7 +40,7 @@ def log(message):
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the netlists.")
     parser.add_argument("--level", choices=("tile", "top", "all"), default="all")
-    parser.add_argument("--tile-netlist", default=os.path.join(ROOT, RESULTS % ("tile", "cbr_tile", "eco")))
+    parser.add_argument("--tile-netlist", default=os.path.join(ROOT, RESULTS % ("tile", "cbr_tile", "eco2")))
     parser.add_argument("--top-netlist", default=os.path.join(ROOT, RESULTS % ("top", "cbr_top", "vt")))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "scan_sim"))
     parser.add_argument("--tile-simulator", choices=("icarus", "verilator"), default="icarus")

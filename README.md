@@ -155,6 +155,7 @@ targets, and runs the sign-off early checks of both levels.
 | `make tile-final`, `make tile-abstract TILE_VARIANT=eco TILE_VIEW_STAGE=6_final` | the tile to GDS, then its LEF and Liberty views, one corner a session |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | the top stage by stage, with the tile's views |
 | `make tile-eco`, `make top-eco` | the ECO stage on a level's routed database (slew, hold and setup repair, full detailed route of the signal nets), written as the `eco` variant |
+| `make tile-eco2`, `make tile-abstract TILE_VARIANT=eco2 TILE_VIEW_STAGE=6_final` | the tile's second ECO round on its routed first round, written as the `eco2` variant (the tile's final database, which sign-off reads), then its views; the top is implemented on the first round's views and its ECO and threshold-voltage stages read the second's, which they refuse if the two abstracts differ |
 | `make top-vt` | the top's threshold-voltage stage on its ECO database: port-register leaf clock buffers outside the clock window, cells on the last hold paths and drivers over their slew or capacitance limit swapped to another threshold voltage of the same outline, no wire moved; written as the `vt` variant that the top's sign-off, pictures, flat clock and views read |
 | `make signoff` | both levels to GDS and the sign-off runs, tile first |
 | `make closure-checks` | after `make signoff`: the top's threshold-voltage share and utilization (`make top-vt-util`), scan shift through every chain of both final netlists (`make scan-sim`), the reset simulations and the flat clock (`make flat-clock`) |
