@@ -33,7 +33,7 @@ the pattern leaves a bit in each chain's last flop that reads 1 at
 next edge, so that a gate that stops gating shows even where the last
 flop captures 0 in functional mode (on P10's netlist it does, and the
 forced-open gate passed before this check). The final netlists are the
-tile's ``eco`` and the top's ``vt`` variant. The tile runs
+tile's ``eco2`` and the top's ``vt`` variant. The tile runs
 in Icarus Verilog (four-state) and the top in Verilator. Cell models come
 from the kit's Liberty files. ``make scan-sim-broken`` runs it on netlist
 copies with two links swapped, one scan enable tied low and one output

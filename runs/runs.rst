@@ -327,3 +327,25 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - 11 hold buffers; flow hold at FF 4.3 to 10.4 ps; full sign-off, views and the top not run
      - t16_tile_second_eco
+   * - T17
+     - tile
+     - 1ff0ee1, ``make signoff`` (``tile-eco2`` in the flow) on a copy of release 1.0's build folder
+     - second ECO round as a flow stage; views; sign-off
+     - +24.2 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (27 checks) in ``make signoff`` and with the release bars (``signoff run --release``); 11 hold buffers; database equal to T16's; the hold aim of 6 ps is met
+     - t17_p14_second_tile_eco
+   * - P14
+     - top
+     - 1ff0ee1, ``make signoff``: stages to the final report kept, ECO and threshold-voltage stages on T17's views
+     - ECO and threshold-voltage stages; sign-off (release 1.1)
+     - +18.1 (sign-off; flow +16.5 after the threshold-voltage stage)
+     - 0
+     - +4.5 (sign-off, FF; flow +7.0 after the threshold-voltage stage)
+     - 0
+     - 0
+     - SIGNOFF PASS (29 checks) in ``make signoff``; top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P13 (610.1 ps, 140.0 ps at SS); worst slew 318.7 of 320 ps at SS
+     - t17_p14_second_tile_eco
