@@ -183,3 +183,16 @@ Sign-off's worst tile hold endpoint is now ``u_sched/free_valid[3]`` (D),
 37.4 ps with the tile alone and 36.7 ps at the worst of the 16 instances
 flat, at FF with no uncertainty or derate: the tile loses 0.7 ps of it
 inside the top, as on the T15 endpoint.
+
+The abstract comparison on a bad input
+--------------------------------------
+
+``make top-eco TILE_VIEWS=/tmp/badviews TOP_CORES=12`` in the same folder,
+where ``/tmp/badviews/cbr_tile.lef`` is a copy of the first round's
+abstract with its ``SIZE`` changed to 1.0 by 1.0, stopped before the
+stamp check and ran nothing (make exit status 2)::
+
+    The tile's abstract in .../cbr_tile/eco2 differs from the one in /tmp/badviews that the top was implemented on; redo the top on the final views.
+
+With the real views the two abstracts compare equal and the stage goes
+on to its stamp check.
