@@ -155,11 +155,11 @@ redistribution layer needs a budget of its own, outside the block's.
    * - top-level grid of ``cbr_top``
      - 2.5%
      - 1.15% on VDD (8.06 mV), 1.53% on VSS
-     - P12 sign-off with the release bars at b6e85df
+     - P14 sign-off in ``make signoff`` at 1ff0ee1 (P12 the same)
    * - grid inside each ``cbr_tile``
      - 0.5%
      - 0.28%
-     - T14 sign-off
+     - T17 sign-off (T14 the same)
    * - chip, up to the bump landing points
      - none
      -
@@ -176,17 +176,17 @@ specification, section "Clock structure"). Count the block's insertion
 from the ``clk`` pin.
 
 The figures below are read by the flat-clock script (``make flat-clock``
-reads the tile's ``eco`` and the top's ``vt`` variant), with both levels
-flat, extracted parasitics and no derate, on run P12's database after its
-threshold-voltage stage, with the signed-off tile T14 (``make flat-clock``
-at b6e85df). They miss the
+reads the tile's ``eco2`` and the top's ``vt`` variant), with both levels
+flat, extracted parasitics and no derate, on run P14's database after its
+threshold-voltage stage, with the signed-off tile T17 (``make
+closure-checks`` at 1ff0ee1). They miss the
 architecture's clock budgets, which are the project's own aims; the
 block's sign-off passes. The port-register figure here is the flat
 script's spread over the port registers and the gates that ports enable.
 Sign-off's own clock check holds every port register within 5% of the
 period (44.4 ps) of the mean arrival over all of the top's registers,
-midway between early and late; it reads 37.9 ps at SS, 31.0 ps at TT and
-30.7 ps at FF on this database (P12 sign-off at b6e85df).
+midway between early and late; it reads 37.8 ps at SS, 30.9 ps at TT and
+31.0 ps at FF on this database (P14 sign-off at 1ff0ee1).
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -198,23 +198,23 @@ midway between early and late; it reads 37.9 ps at SS, 31.0 ps at TT and
    * - insertion to the latest sink of both levels, SS
      - 595 ps
      - 610.1 ps
-     - P12
+     - P14
    * - insertion to the latest sink of both levels, FF
      - none
-     - 398.6 ps
-     - P12
+     - 398.7 ps
+     - P14
    * - spread over every sink of both levels, SS
      - 60 ps (100 ps with the derate)
-     - 140.4 ps (184.9 ps with the derate)
-     - P12
+     - 140.0 ps (184.5 ps with the derate)
+     - P14
    * - spread over every sink of both levels, FF
      - 70 ps (100 ps with the derate)
-     - 103.6 ps (131.6 ps with the derate)
-     - P12
+     - 103.7 ps (131.7 ps with the derate)
+     - P14
    * - spread over the port registers, every corner
      - 44 ps
-     - 97.6 ps at SS, 65.9 ps at FF
-     - P12
+     - 97.5 ps at SS, 65.9 ps at FF
+     - P14
 
 The timing views carry the block's insertion in their arcs, because they
 are written with a propagated clock and no source latency. A chip-level
@@ -254,9 +254,9 @@ Scan
 
 The block holds 16 scan chains. Chain k runs from ``scan_in[k]`` through
 about one sixteenth of the top's flip-flops, a lockup latch and the chain of
-tile k to ``scan_out[k]``. In the signed-off build (P12 with the tile of
-T14) the chains hold 4,155 to 4,262 flip-flops each (3,811 of them in the
-tile), and every chain shifts in ``make scan-sim`` at b6e85df. Every clock gate is open while ``scan_en`` is
+tile k to ``scan_out[k]``. In the signed-off build (P14 with the tile of
+T17) the chains hold 4,155 to 4,262 flip-flops each (3,811 of them in the
+tile), and every chain shifts in ``make scan-sim`` at 1ff0ee1. Every clock gate is open while ``scan_en`` is
 1, and ``scan_out`` is 0 while it is 0 (Cappadocia-CBR interface, section
 "Scan").
 
@@ -297,10 +297,10 @@ is left out.
      - Run
    * - ``cbr_top`` with its tiles and SRAMs
      - 296.6 mW, an estimate
-     - P12 sign-off with the release bars at b6e85df
+     - P14 sign-off in ``make signoff`` at 1ff0ee1 (P12 the same)
    * - one ``cbr_tile`` instance
-     - 11.30 mW
-     - T14 sign-off
+     - 11.31 mW
+     - T17 sign-off (T14: 11.30 mW)
 
 The top's figure counts each tile with the power of the tile's own run.
 The SRAM model has no power data of its own, so each SRAM is counted at
@@ -319,9 +319,9 @@ is missing, empty or unreadable. ``make handoff-broken`` shows that check
 failing on a truncated Liberty.
 
 The last build of the views (``make handoff`` in the release build
-folder at 9088294, ``HANDOFF_RUN`` naming P13 with the tile T15) wrote
+folder at 1ff0ee1, ``HANDOFF_RUN`` naming P14 with the tile T17) wrote
 every file in the tables below for both levels, and its read-back passed;
-the build at b6e85df on P12 and T14 did the same.
+the builds at 9088294 (P13, T15) and b6e85df (P12, T14) did the same.
 
 .. list-table:: Views of ``cbr_top``
    :header-rows: 1
@@ -375,19 +375,21 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-Release 1.0 (commit 9088294, tag ``v1.0``) passes sign-off at both
-levels: ``make signoff`` from an empty build folder gave ``SIGNOFF PASS``
-for the top (P13) and the tile (T15), and ``signoff run --release`` passed
-on the same databases. ``signoff/pending`` is empty. Every figure of
-P13 and T15 equals that of P12 and T14 (b6e85df), which this document
-cites; the project overview (Cappadocia-CBR, section "Release 1.0") says
-how the release was built. The
-project overview (Cappadocia-CBR, section "Open items") gives the work
-that remains. These items bear on the integration:
+Release 1.1 (commit 1ff0ee1, tag ``v1.1``) passes sign-off at both
+levels: ``make signoff`` gave ``SIGNOFF PASS`` for the top (P14) and the
+tile (T17), and ``signoff run --release`` passed on the same databases.
+``signoff/pending`` holds no row for a sign-off check. Release 1.1 differs from release 1.0
+(commit 9088294) by the tile's second ECO round, which adds 11 hold
+buffers inside the tile and lifts its hold at FF from +4.25 to +10.4 ps;
+the tile's abstract is the same file, and its timing views move by a
+fraction of a picosecond in most arcs. The project overview
+(Cappadocia-CBR, section "Release 1.1") says how the release was built,
+and its section "Open items" gives the work that remains. These items
+bear on the integration:
 
 - The clock figures above miss the insertion, spread and SRAM-lead
   budgets of the architecture; sign-off's port-register check passes.
-- The top-level IR drop is 1.15% on VDD (8.06 mV), 1.53% on VSS against its 2.5% share (P12 sign-off).
+- The top-level IR drop is 1.15% on VDD (8.06 mV), 1.53% on VSS against its 2.5% share (P14 sign-off).
 - The abstract has no supply pins, so a chip-level grid tool cannot see
   where the block takes its supply.
 - The SPEF is one extraction for every corner, and the SRAM has a typical

@@ -347,5 +347,5 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - +4.5 (sign-off, FF; flow +7.0 after the threshold-voltage stage)
      - 0
      - 0
-     - SIGNOFF PASS (29 checks) in ``make signoff``; top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P13 (610.1 ps, 140.0 ps at SS); worst slew 318.7 of 320 ps at SS
+     - SIGNOFF PASS (29 checks) in ``make signoff`` and with the release bars (``signoff run --release``); top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P13 (610.1 ps, 140.0 ps at SS); worst slew 318.7 of 320 ps at SS
      - t17_p14_second_tile_eco

@@ -159,6 +159,32 @@ route (30% margin there). This is listed as an open item. The top's
 hold at FF stays under the threshold-voltage stage's own aim of 5 ps,
 as in P13.
 
+Release bars and record
+-----------------------
+
+``signoff run signoff/cbr_tile.toml -j 4 --release --out
+build/signoff/cbr_tile_release``, beside the top's ECO and sign-off::
+
+    SIGNOFF PASS cbr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures of T17's other runs. A further tile run with
+``--record`` (``--out build/signoff/cbr_tile_record``, 26 passed, record
+not applicable) wrote T17's figures to ``runs/signoff.csv`` in place of
+T14's: hold 0.004251 to 0.010436 ns, setup 0.024698 to 0.024193 ns, cell
+area 3,693.01 to 3,693.81 um2, power 11.3043 to 11.3055 mW, wire length
+212,516 to 212,533 um. The top's rows still hold P13's figures: a top
+run with ``--record`` (70 minutes) was not made.
+
+``signoff run signoff/cbr_top.toml -j 8 --release --out
+build/signoff/cbr_top_release`` after ``make signoff`` (07:35 to 08:48,
+with the tile's ``--record`` run beside it for its first half)::
+
+    figures: ... setup_slack_ns=0.018054 hold_slack_ns=0.004518 timed_endpoints=40768 ...
+    SIGNOFF PASS cbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures equal those of the run in ``make signoff``. Release 1.1 is
+1ff0ee1, tagged ``v1.1``.
+
 Own checks on P14 and T17
 -------------------------
 

@@ -14,14 +14,14 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: release 1.0 is signed off (tag `v1.0`, commit 9088294).**
-`make signoff` on a clean clone of that commit, with an empty build folder,
-built both levels from the RTL to GDS and gave `SIGNOFF PASS` for
-`cbr_tile` (T15, 27 checks) and for `cbr_top` (P13, 29 checks: setup
-+17.8 ps at SS, hold +4.8 ps at FF, IR drop 1.15% on VDD, 296.6 mW), and
-`signoff run --release` then passed at both levels (section "Release
-1.0"). The flat clock figures miss their limits after three attempts
-(section "Open items").
+**Status: release 1.1 is signed off (tag `v1.1`, commit 1ff0ee1).**
+`make signoff` on a clean clone of that commit gave `SIGNOFF PASS` for
+`cbr_tile` (T17, 27 checks: setup +24.2 ps at SS, hold +10.4 ps at FF) and
+for `cbr_top` (P14, 29 checks: setup +18.1 ps at SS, hold +4.5 ps at FF,
+IR drop 1.15% on VDD, 296.6 mW), and `signoff run --release` then passed
+at both levels (section "Release 1.1"). Release 1.1 adds the tile's second
+ECO round to the flow, which meets the tile's hold aim. The flat clock
+figures miss their limits after three attempts (section "Open items").
 
 ## Targets and measured results
 
@@ -34,33 +34,63 @@ on the tile's abstract and timing views, not on a flat layout.
 | Bit-exact output | every beat of frames up to 512x256 | 14 of 14 bench items pass | sign-off bench, CI rehearsal at 8b892c9 |
 | Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`); since the merge change the draw numbers the second one 98 | sign-off mutants at 4e2d1cf (637 s); both proofs passed again on that RTL |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
-| Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 9088294 |
+| Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 1ff0ee1 |
 | 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
-| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T15, `make signoff` and `signoff run --release` at 9088294 (T14 at b6e85df the same; first signed off at acc2f14) |
-| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.7 ps setup at SS, +4.25 ps hold at FF: the hold aim is missed by 1.75 ps | T15 sign-off at 9088294 |
-| Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.7 ps spread at SS; 167.2 ps, 56.1 ps at FF (extracted, no derate) | `make tile-clock` on T14 |
-| Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over | T14 sign-off |
-| Tile size | about 24,000 cells | 20,488 synthesized; its ECO added 17 cells | T14 |
-| Tile utilization | 52% | 52% at the floorplan; 3,693.0 um2 of cells in a 6,741.6 um2 core | T14 sign-off |
-| Tile IR drop | 0.5% | 0.28% | T14 sign-off |
-| Tile power | | 11.30 mW on the bench workload | T14 sign-off |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P13 threshold-voltage stage, `make signoff` and `signoff run --release` at 9088294 (P12 at b6e85df the same) |
-| Top timing, func mode | met at every corner | +17.8 ps setup at SS, +4.8 ps hold at FF (estimate: tile views); the flow read +16.3 ps and -1.3 ps after the second ECO | P13 sign-off at 9088294 |
-| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (the deck on 548 of the die's 2,738 windows), routing and LVS pass | P13 sign-off at 9088294 |
-| Top electrical | no slew or capacitance violation | 0 (the second ECO left one pin at 324.2 of 320 ps, cleared by a threshold-voltage swap) | P13 sign-off at 9088294 |
-| Port registers | within 44.4 ps of the mean clock arrival | 37.9 ps at SS, with no clock buffer swapped | P13 sign-off at 9088294 |
-| Clock slew | at most 60 ps at TT | 35.8 ps, 0 of 6,693 clock pins over | P13 sign-off at 9088294 |
-| Clock insertion | at most 595 ps at SS | 610.1 ps at SS, 398.6 ps at FF: missed (P10: 619.0 ps; P4: 882.9 ps) | `make flat-clock` on P13 and T15 at 9088294 |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 140.4 ps at SS, 103.6 ps at FF, 184.9 ps derated, port group 97.6 ps: missed (P10: 164.3 ps at SS; P4: 414.8 ps) | `make flat-clock` on P13 and T15 at 9088294 |
-| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 21.4 to 62.7 ps at SS, 7.6 to 46.8 ps at FF | `make flat-clock` on P13 and T15 at 9088294 |
-| Top hold repair at the tree | hundreds of cells | 6,090 cells in the tree stage's repair with 352 SRAM inputs under hold before it (P4: 23,040 hold buffers); the second ECO added 4,842 cells at 20 ps of hold margin | P12, P13 |
-| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P13 sign-off at 9088294 |
-| Top power | | 296.6 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P13 sign-off at 9088294 |
-| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 11.0% SLVT (4,372 of 39,816 cells), 53.2% of 260,335.2 um2 | `make top-vt-util` on P13 at 9088294 |
-| Scan | every chain shifts | 16 chains of 4,155 to 4,262 flops pass (3,811 of them in the tile) | `make scan-sim` on P13 and T15 at 9088294 |
-| Hand-off views | every view of both levels | written and read back | `make handoff` on P13 and T15 at 9088294 |
+| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T17 (second ECO round), `make signoff` and `signoff run --release` at 1ff0ee1 (T15 at 9088294 and T14 at b6e85df before it; first signed off at acc2f14) |
+| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.2 ps setup at SS, +10.4 ps hold at FF (T15: +24.7 and +4.25 ps) | T17 sign-off at 1ff0ee1 |
+| Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.8 ps spread at SS; 167.2 ps, 56.2 ps at FF (extracted, no derate): missed (T14: 76.7 and 56.1 ps) | `make tile-clock` on T17 at 1ff0ee1 |
+| Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over | T17 sign-off |
+| Tile size | about 24,000 cells | 20,488 synthesized; its first ECO round added 17 cells, its second 11 hold buffers | T17 |
+| Tile utilization | 52% | 52% at the floorplan; 3,693.8 um2 of cells in a 6,741.6 um2 core | T17 sign-off |
+| Tile IR drop | 0.5% | 0.28% | T17 sign-off |
+| Tile power | | 11.31 mW on the bench workload | T17 sign-off |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P14 threshold-voltage stage, `make signoff` and `signoff run --release` at 1ff0ee1 (P13 at 9088294 before it) |
+| Top timing, func mode | met at every corner | +18.1 ps setup at SS, +4.5 ps hold at FF (estimate: tile views); the flow read +16.5 ps and -2.0 ps after the ECO, +7.0 ps hold after the threshold-voltage stage | P14 sign-off at 1ff0ee1 |
+| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (the deck on 548 of the die's 2,738 windows), routing and LVS pass | P14 sign-off at 1ff0ee1 |
+| Top electrical | no slew or capacitance violation | 0; worst slew 318.7 of 320 ps at SS (`wire28188/Y`), 0.4% under the limit | P14 sign-off at 1ff0ee1 |
+| Port registers | within 44.4 ps of the mean clock arrival | 37.8 ps at SS, with no clock buffer swapped | P14 sign-off at 1ff0ee1 |
+| Clock slew | at most 60 ps at TT | 35.7 ps, 0 of 6,693 clock pins over | P14 sign-off at 1ff0ee1 |
+| Clock insertion | at most 595 ps at SS | 610.1 ps at SS, 398.7 ps at FF: missed (P10: 619.0 ps; P4: 882.9 ps) | `make flat-clock` on P14 and T17 at 1ff0ee1 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 140.0 ps at SS, 103.7 ps at FF, 184.5 ps derated, port group 97.5 ps: missed (P10: 164.3 ps at SS; P4: 414.8 ps) | `make flat-clock` on P14 and T17 at 1ff0ee1 |
+| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 24.2 to 62.7 ps at SS, 8.6 to 47.0 ps at FF | `make flat-clock` on P14 and T17 at 1ff0ee1 |
+| Top hold repair at the tree | hundreds of cells | 6,090 cells in the tree stage's repair with 352 SRAM inputs under hold before it (P4: 23,040 hold buffers); the ECO added 4,835 cells at 20 ps of hold margin | P12, P14 |
+| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P14 sign-off at 1ff0ee1 |
+| Top power | | 296.6 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P14 sign-off at 1ff0ee1 |
+| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 11.0% SLVT (4,372 of 39,809 cells), 53.2% of 260,335.2 um2 | `make top-vt-util` on P14 at 1ff0ee1 |
+| Scan | every chain shifts | 16 chains of 4,155 to 4,262 flops pass (3,811 of them in the tile) | `make scan-sim` on P14 and T17 at 1ff0ee1 |
+| Hand-off views | every view of both levels | written and read back | `make handoff` on P14 and T17 at 1ff0ee1 |
 
 Run names refer to the records in [runs/](runs/runs.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 1ff0ee1, tagged `v1.1`. It adds the tile's second
+ECO round (`make tile-eco2`, the `eco2` variant) to `make signoff`: the
+first round repairs hold on the base's wires, and the full detailed route
+that follows left the tile +4.25 ps of hold at FF; the second round starts
+from the routed first round and leaves +10.4 ps. The top is still
+implemented on the views of the first round; its ECO and
+threshold-voltage stages read those of the second, are stamped by their
+content, and stop if the two abstracts differ (they are the same file).
+
+`make signoff TOP_CORES=12 ECO_CORES=12` ran once on a clean clone of
+1ff0ee1 whose build folder was a copy of release 1.0's (runs T17 and
+P14). The stage guard kept every stage of both levels up to the final
+report, since their inputs had not changed; the command ran the tile's
+second round, its views, the top's ECO and threshold-voltage stages and
+both sign-offs, and exited 0 after 3 hours 52 minutes:
+
+    SIGNOFF PASS cbr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+`signoff run --release` on each level, on the same databases, then gave
+`SIGNOFF PASS` for both, with the same checks and figures. `lock` is not
+applicable in a clone without the lock folder beside it; `make ci`
+compares the lock. The project's own threshold-voltage and utilization,
+scan shift, reset and hand-off checks pass on the release databases;
+`make flat-clock` fails as on release 1.0 (record T17 and P14). Release
+1.1 was not built from an empty build folder; release 1.0 was, with the
+same flow up to the tile's first ECO round and the top's final report.
 
 ## Release 1.0
 
@@ -81,11 +111,12 @@ ended with exit status 0:
 `make ci` compares the lock. Every figure of both sign-offs equals that of
 P12 and T14, built stage by stage at b6e85df with the same flow and RTL.
 
-What is signed off: `SIGNOFF PASS` with the release bars at both levels,
+What was signed off: `SIGNOFF PASS` with the release bars at both levels,
 and the project's own threshold-voltage and utilization, scan shift,
-reset and hand-off checks on the release databases (record P13). What is
-open: the flat clock targets, which `make flat-clock` fails on the release
-databases as on P12, the tile's hold aim, and the items below.
+reset and hand-off checks on the release databases (record P13). What was
+open: the flat clock targets, which `make flat-clock` failed on the
+release databases as on P12, the tile's hold aim (+4.25 ps against 6 ps,
+met in release 1.1), and the items below.
 
 ## RTL changes after freeze
 
@@ -113,8 +144,8 @@ the distribution registers, the 8 by 2 tile array and the output merge
 above the result pins. The tile is 76.032 by 93.42 um, with its inputs on
 the north edge and its outputs on the south edge.
 
-Below are the routed top's clock nets alone and its VDD drop map from P12's
-release sign-off run at b6e85df, and the routed tile (T14). The eight M7
+Below are the routed top's clock nets alone and its VDD drop map from P14's
+sign-off run in `make signoff` at 1ff0ee1, and the routed tile (T17). The eight M7
 feeds come down the middle of each tile column onto the tiles' center
 clock pins.
 
@@ -189,10 +220,15 @@ time.
 
 ## Open items
 
+The misses that three attempts did not close stand in `signoff/pending`
+under the project's own keys `flat_clock` and `tile_clock`, each with its
+best figure, cause and attempts. Sign-off reads those rows but judges no
+check by them; it has no row for any of its own checks.
+
 - The top's flat clock misses its limits: 610.1 ps insertion against 595
-  ps, 140.4 ps spread at SS against 60, 103.6 ps at FF against 70, and the
-  SRAM leads of 21.4 to 62.7 ps lie outside 30 to 50 ps (P12, and P13
-  at 9088294 the same). Three trees
+  ps, 140.0 ps spread at SS against 60, 103.7 ps at FF against 70, and the
+  SRAM leads of 24.2 to 62.7 ps lie outside 30 to 50 ps (P14 at 1ff0ee1;
+  P12 and P13 within 0.4 ps of it, leads from 21.4 ps). Three trees
   were built and measured: the architecture's trunk and H-tree with branch
   roots matched by delay chains (P9, 611.9 ps and 145.9 ps), the same after
   the ECO with clock-buffer swaps (P10, 619.0 ps and 164.3 ps), and the
@@ -200,33 +236,21 @@ time.
   ps). The tile's own tree spreads 76.7 ps inside each tile, more than the
   whole window, and the tile columns arrive about 18 ps apart, so the top's
   spread cannot close while the tile's tree stays as it is. Sign-off's own
-  clock checks pass (port registers 37.9 of 44.4 ps, clock slew 35.8 ps).
+  clock checks pass (P14: port registers 37.8 of 44.4 ps, clock slew 35.7 ps).
 - The tile's tree misses its budget of 200 ps insertion and 30 ps spread at
-  SS (T14: 263.7 ps, 76.7 ps). Three trees were routed: a scripted tree
+  SS (T17: 263.7 ps, 76.8 ps). Three trees were routed: a scripted tree
   sized on estimates (T7, 168.3 ps spread), the same with strength floors
   and a slew cap (T8, 99.9 ps spread, 143 ps leaf clock slew at TT, which
   fails sign-off), and the tree builder's own tree from the center pin
   (T10 to T14). The cause is placement: each register-file entry's flops
   lie over about 30 by 60 um. Compact per-entry placement regions were not
   tried.
-- The tile keeps +4.25 ps of hold at FF (T14, T15), 1.75 ps short of the
-  6 ps kept for flat timing at the top. A second ECO round on a copy of
-  the routed tile (T16, 11 hold buffers) read +10.4 ps of hold and +24.2
-  ps of setup in sign-off's timing checks, but is not in the flow yet:
-  the top was not rebuilt on it, and its full sign-off was not run. The
-  margin was kept because hold inside a block can read worse in flat
-  timing. The flat clock check's register paths
-  (f1f1e10, on P13 and T15; no uncertainty or derate, so not sign-off's
-  slacks) read the same worst hold path into a tile at FF flat as in the
-  tile alone: 25.1 ps from `u_regfile/read_select[172]` to
-  `read_select[154]` (SI) in both. Into the endpoint of sign-off's worst
-  tile hold path (`u_sched/free_valid[1]`, 4.25 ps at sign-off), the same
-  script with `--hold-to` (022879e) reads 30.9 ps alone and 30.2 ps at
-  the worst of the 16 instances flat, so the tile loses 0.7 ps of its
-  4.25 ps inside the top on that path. Other tile paths were not compared
-  one by one.
-- The top keeps +4.8 ps of hold at FF, under the threshold-voltage stage's
-  own aim of 5 ps.
+- The top keeps +4.5 ps of hold at FF (P14; P13: +4.8 ps), under the
+  threshold-voltage stage's own aim of 5 ps.
+- The top's worst slew at SS is 318.7 ps against the limit of 320 ps
+  (P14, `wire28188/Y`; P13: 304.8 ps). The threshold-voltage stage swaps
+  only drivers that are over the limit, with no margin; a margin there
+  was not tried.
 - Every top ECO routes all signal nets again (about 80 minutes on 12
   threads), because incremental detailed routes stopped on DRT-1231. The
   ECO's setup repair stretches long wires, so the logic from `rst_n` and
