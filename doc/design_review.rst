@@ -312,7 +312,7 @@ layout checks are in the run records.
        m_out_tready low at E0)
    * - C10
      - Derated spread against the assumed common path. The root buffer and
-       the 211 um double-width M7 trunk come to about 60 ps at SS (about 28 ps
+       the 211 um M7 trunk (default width, double spacing) come to about 60 ps at SS (about 28 ps
        of wire from 4.8 Ω/um, 0.145 fF/um and 12 fF of branch loads, plus the
        buffer), not 100 ps. A south-row tile flop at L+30 = 520 ps and an SRAM
        pin at L−30 = 460 ps then give (460 x 1.05 + 60) − (400 x 0.95 + 60) =

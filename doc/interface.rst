@@ -112,9 +112,11 @@ Every input port is driven by ``BUFx4_ASAP7_75t_R``, and every output port
 drives 5 fF. In the scan shift mode, at a 5.0 ns period, every port has 40%
 of the period outside the block. Every stream data and ``tvalid`` input
 goes straight to a register, and every ``tready`` and ``m_out`` output comes
-from one, except that ``m_out_tready`` selects the hold mux in front of the
-output register and steers the output FIFO's pointers directly, and that
-bits 31:30 of every 32-bit ``m_out_tdata`` word are tied to 0.
+from one, with three exceptions. Each ``s_*_tvalid`` is ANDed with its
+``tready`` and also drives the enables of the stream's 16 capture clock
+gates. ``m_out_tready`` selects the hold mux in front of the output
+register and steers the output FIFO's pointers directly. Bits 31:30 of
+every 32-bit ``m_out_tdata`` word are tied to 0.
 
 Input streams
 -------------
@@ -138,7 +140,8 @@ the color stream. A frame in progress keeps its settings, and of several
 configuration beats before one frame the last applies. The block queues the
 settings of up to four frames, which limits how far the color stream can run
 ahead with very small frames: ``s_col_tready`` goes low while the queue is
-nearly full. Input ``tlast`` is accepted on every stream and ignored,
+nearly full, so the color stream can run at most three whole frames, and
+the first row of a fourth, ahead of the others. Input ``tlast`` is accepted on every stream and ignored,
 because the configured height decides where each strip ends.
 
 Output stream
@@ -156,8 +159,9 @@ receiver may hold ``m_out_tready`` low for any time, and the block then
 stops taking input rows once its output FIFO and its pipeline are full.
 
 With all inputs valid and ``m_out_tready`` high, the first output beat of a
-frame leaves 24 cycles after its first row arrives, and then one beat leaves
-every cycle until the last beat of the frame. Between frames of the same
+frame leaves 24 cycles after its first row arrives, plus one cycle for each
+empty slot (at most three) that the row waits for a slot of its phase, and
+then one beat leaves every cycle until the last beat of the frame. Between frames of the same
 parity there is no gap when no configuration beat comes between them. A
 configuration beat takes one cycle of the color stream, like a row, and so
 costs one output cycle when the color stream is not ahead. Because the first
@@ -209,8 +213,9 @@ high again is called R0.
 
 Reset discards every beat in flight and every queued setting, and returns
 the configuration to its reset values (3840 by 2160, parity 0). The minimum
-reset length is 8 cycles, which leaves margin over the 2 cycles that the
-reset pipeline needs to reach every register of both levels. A transfer
+reset length is 8 cycles, which leaves margin over the 3 cycles that the
+reset pipeline (two register stages at the top and one in each tile) needs
+to reach every register of both levels. A transfer
 offered in the first cycle after R0 is not lost: the source holds it until
 ``tready`` rises.
 

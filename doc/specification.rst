@@ -270,7 +270,10 @@ When the next frame keeps the parity, its first row normally follows the last
 row of the previous frame in the next slot. When the parity changes, two empty
 slots come between them. A next frame that arrives while the pipeline is
 draining waits for the next slot of the right phase, so that the tile rotation
-below is never broken, whatever the gap.
+below is never broken, whatever the gap. The drain ends when the beat of every
+row taken has reached the output merge. From then on no slot is started and
+the phase holds until the first row of a next frame is in all three buffers,
+and that row enters at the first slot of its phase.
 
 Tile
 ----
@@ -326,7 +329,9 @@ Tile ports
    * - ``in_valid``
      - in
      - 1
-     - the slot carries a row (0 for an empty slot)
+     - the slot carries a row (0 for an empty slot); in an empty slot, every
+       ``in_`` signal other than ``in_slot``, ``in_valid`` and ``in_phase``
+       is ignored
    * - ``in_phase``
      - in
      - 2
@@ -761,10 +766,11 @@ Clock structure
 ^^^^^^^^^^^^^^^
 
 One root buffer at the port drives a trunk down the middle column channel,
-repeated about every 120 um and routed with double width and spacing, to the
-clock center where that channel crosses the row channel. Every branch starts
-at the clock center, so the common path of any two sinks is the root and the
-trunk:
+repeated about every 120 um and routed at the default width with double
+spacing, to the clock center where that channel crosses the row channel. A
+double-width wire is not used, because it breaks the kit's M4.W.3 and M5.W.3
+rules. Every branch starts at the clock center, so the common path of any two
+sinks is the root and the trunk:
 
 .. list-table:: Clock branches
    :header-rows: 1

@@ -14,14 +14,16 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: release 1.1 is signed off (tag `v1.1`, commit 1ff0ee1).**
-`make signoff` on a clean clone of that commit gave `SIGNOFF PASS` for
-`cbr_tile` (T17, 27 checks: setup +24.2 ps at SS, hold +10.4 ps at FF) and
-for `cbr_top` (P14, 29 checks: setup +18.1 ps at SS, hold +4.5 ps at FF,
-IR drop 1.15% on VDD, 296.6 mW), and `signoff run --release` then passed
-at both levels (section "Release 1.1"). Release 1.1 adds the tile's second
-ECO round to the flow, which meets the tile's hold aim. The flat clock
-figures miss their limits after three attempts (section "Open items").
+**Status: both levels pass sign-off, and the design is not signed off.**
+`make signoff` on a clean clone of release 1.1 (tag `v1.1`, commit 1ff0ee1)
+gave `SIGNOFF PASS` for `cbr_tile` (T17, 27 checks: setup +24.2 ps at SS,
+hold +10.4 ps at FF) and for `cbr_top` (P14, 29 checks: setup +18.1 ps at
+SS, hold +4.5 ps at FF, IR drop 1.15% on VDD, 296.6 mW), and `signoff run
+--release` then passed at both levels (section "Release 1.1"). The
+project's own flat clock check, `make flat-clock` on P14 and T17 at
+1ff0ee1, fails the specification's clock limits (610.1 ps insertion
+against 595 ps, 140.0 ps spread at SS against 60 ps), so the design is not
+signed off (section "Open items").
 
 ## Targets and measured results
 
@@ -35,7 +37,7 @@ on the tile's abstract and timing views, not on a flat layout.
 | Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`); since the merge change the draw numbers the second one 98 | sign-off mutants at 4e2d1cf (637 s); both proofs passed again on that RTL |
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 1ff0ee1 |
-| 3840x2160 frame | about 0.25 ms | 230.42 us (259,274 cycles) | `make frame-time` at 99a7e60 |
+| 3840x2160 frame | about 0.25 ms | 230.42 us, the 259,223 cycles from the arrival of the first row to the last output beat | `make frame-time` at 99a7e60, whose printed count of 259,274 cycles also holds the configuration beat's cycle and the 50 cycles that the bench waits after the frame |
 | Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T17 (second ECO round), `make signoff` and `signoff run --release` at 1ff0ee1 (T15 at 9088294 and T14 at b6e85df before it; first signed off at acc2f14) |
 | Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.2 ps setup at SS, +10.4 ps hold at FF (T15: +24.7 and +4.25 ps) | T17 sign-off at 1ff0ee1 |
 | Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.8 ps spread at SS; 167.2 ps, 56.2 ps at FF (extracted, no derate): missed (T14: 76.7 and 56.1 ps) | `make tile-clock` on T17 at 1ff0ee1 |
