@@ -11,6 +11,14 @@ module cbr_tb;
   localparam int DRAIN_CYCLES = 80;
   localparam int PROGRESS_BEATS = 1024;
 
+  // Buffer depth tests
+  localparam int RUNAHEAD_ROWS = 129;
+  localparam int RUNAHEAD_COMMON_MAX = 64;
+  localparam int RUNAHEAD_QUIET = 300;
+  localparam int RUNAHEAD_CYCLES = 2000;
+  localparam logic [31:0] RUNAHEAD_CONFIG = 32'h0063_0000;
+  localparam int STALL_CYCLES = 1000;
+
   // Beat line fields
   localparam int FLAG_LAST = 548;
   localparam int FLAG_USER = 549;
@@ -103,6 +111,16 @@ module cbr_tb;
   logic [31:0] in_random [STREAMS];
   logic [STREAMS-1:0] in_ready;
 
+  // Direct source: each stream sends its beats up to a stop index
+  logic direct = 1'b0;
+  logic [STREAMS-1:0] direct_valid = '0;
+  logic [LINE-1:0] direct_beat [STREAMS] = '{default: '0};
+  int unsigned direct_next [STREAMS] = '{default: 0};
+  int unsigned direct_stop [STREAMS] = '{default: 0};
+  logic check_output = 1'b1;
+  logic [STREAMS-1:0] port_valid;
+  logic [LINE-1:0] port_beat [STREAMS];
+
   // Output checker
   int unsigned out_index = 0;
   int unsigned checked_segment = 0;
@@ -127,16 +145,23 @@ module cbr_tb;
   logic reset_q2 = 1'b0;
   logic [2:0] since_reset = '0;
 
-  assign s_col_tvalid = in_valid[0];
-  assign s_col_tdata = in_beat[0][511:0];
-  assign s_col_tlast = in_beat[0][FLAG_LAST];
-  assign s_col_tuser = in_beat[0][FLAG_USER];
-  assign s_his_tvalid = in_valid[1];
-  assign s_his_tdata = in_beat[1][511:0];
-  assign s_his_tlast = in_beat[1][FLAG_LAST];
-  assign s_ids_tvalid = in_valid[2];
-  assign s_ids_tdata = in_beat[2][511:0];
-  assign s_ids_tlast = in_beat[2][FLAG_LAST];
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      port_valid[s] = direct ? direct_valid[s] : in_valid[s];
+      port_beat[s] = direct ? direct_beat[s] : in_beat[s];
+    end
+  end
+
+  assign s_col_tvalid = port_valid[0];
+  assign s_col_tdata = port_beat[0][511:0];
+  assign s_col_tlast = port_beat[0][FLAG_LAST];
+  assign s_col_tuser = port_beat[0][FLAG_USER];
+  assign s_his_tvalid = port_valid[1];
+  assign s_his_tdata = port_beat[1][511:0];
+  assign s_his_tlast = port_beat[1][FLAG_LAST];
+  assign s_ids_tvalid = port_valid[2];
+  assign s_ids_tdata = port_beat[2][511:0];
+  assign s_ids_tlast = port_beat[2][FLAG_LAST];
   assign in_ready = {s_ids_tready, s_his_tready, s_col_tready};
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
@@ -257,6 +282,18 @@ module cbr_tb;
     end
   end
 
+  // Direct source: hold tvalid from the first cycle after R0 until the stop
+  always @(posedge clk) begin
+    int unsigned next;
+    for (int s = 0; s < STREAMS; s++) begin
+      next = direct_next[s] + (direct_valid[s] && in_ready[s] ? 1 : 0);
+      if (!rst_n) next = 0;
+      direct_next[s] <= next;
+      direct_valid[s] <= direct && rst_n && next < direct_stop[s];
+      direct_beat[s] <= stimulus(s, next);
+    end
+  end
+
   // Output ready patterns
   always @(posedge clk) begin
     logic [31:0] value;
@@ -327,7 +364,7 @@ module cbr_tb;
         fail("m_out_tdata changed while m_out_tvalid is low");
 
       // Compare every transferred beat
-      if (m_out_tvalid && m_out_tready && !failed) begin
+      if (m_out_tvalid && m_out_tready && !failed && check_output) begin
         quiet_cycles <= 0;
         if (index >= out_count)
           fail($sformatf("unexpected output beat %0d after the %0d expected", index, out_count));
@@ -477,6 +514,155 @@ module cbr_tb;
                      idle_frame_total, budget));
   endtask
 
+  function automatic string stream_name(input int stream);
+    case (stream)
+      0: return "color";
+      1: return "history";
+      default: return "ids";
+    endcase
+  endfunction
+
+  function automatic logic direct_done();
+    for (int s = 0; s < STREAMS; s++)
+      if (direct_next[s] < direct_stop[s]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int unsigned direct_total();
+    return direct_next[0] + direct_next[1] + direct_next[2];
+  endfunction
+
+  // Reset for 8 cycles with the configuration beat offered from R0, and
+  // require every tready high at R3
+  task automatic direct_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    direct = 1'b1;
+    for (int s = 0; s < STREAMS; s++) direct_stop[s] = 0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    direct_stop[0] = 1;
+    repeat (3) @(negedge clk);
+    if (in_ready !== 3'b111)
+      fail($sformatf("tready at R3 is %b (ids, history, color), not 111", in_ready));
+  endtask
+
+  // Wait until every stream reaches its stop, or report a stall
+  task automatic direct_wait(output logic stalled);
+    int unsigned idle = 0;
+    int unsigned total = direct_total();
+    stalled = 1'b0;
+    while (!direct_done()) begin
+      @(negedge clk);
+      if (direct_total() != total) begin
+        total = direct_total();
+        idle = 0;
+      end else if (++idle >= STALL_CYCLES) begin
+        stalled = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Fill the memories with a configuration beat and distinct rows
+  task automatic runahead_rows();
+    col_mem[0] = '0;
+    col_mem[0][31:0] = RUNAHEAD_CONFIG;
+    col_mem[0][FLAG_USER] = 1'b1;
+    for (int row = 0; row < DEPTH - 1; row++) begin
+      col_mem[row + 1] = {48'd0, {16{8'h1, 24'(row)}}};
+      his_mem[row] = {48'd0, {16{8'h2, 24'(row)}}};
+      ids_mem[row] = {48'd0, {16{8'h3, 24'(row)}}};
+    end
+  endtask
+
+  // Count the rows that one stream sends alone after common rows on all three
+  task automatic runahead_run(input int stream, input int unsigned common, output logic passed);
+    logic stalled;
+    int unsigned base;
+    int unsigned sent;
+    int unsigned quiet;
+    int unsigned cycles;
+    int unsigned count;
+
+    direct_reset();
+    direct_wait(stalled);
+    if (stalled) begin
+      $display("%s: %s stream, %0d common rows: configuration beat not taken", test,
+               stream_name(stream), common);
+      passed = 1'b0;
+      return;
+    end
+
+    direct_stop[0] = 1 + common;
+    direct_stop[1] = common;
+    direct_stop[2] = common;
+    direct_wait(stalled);
+    if (stalled) begin
+      $display("%s: %s stream, %0d common rows: stalled at %0d, %0d and %0d rows", test,
+               stream_name(stream), common, direct_next[0] - 1, direct_next[1], direct_next[2]);
+      passed = 1'b0;
+      return;
+    end
+
+    // Run the stream alone until its tready stays low
+    base = direct_next[stream];
+    sent = base;
+    quiet = 0;
+    cycles = 0;
+    direct_stop[stream] = base + 2 * RUNAHEAD_ROWS;
+    while (quiet < RUNAHEAD_QUIET && direct_next[stream] < direct_stop[stream] &&
+           cycles < RUNAHEAD_CYCLES) begin
+      @(negedge clk);
+      cycles++;
+      if (direct_next[stream] != sent) begin
+        sent = direct_next[stream];
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    count = direct_next[stream] - base;
+    passed = count == RUNAHEAD_ROWS && quiet >= RUNAHEAD_QUIET;
+    if (!passed && quiet >= RUNAHEAD_QUIET)
+      $display("%s: %s stream, %0d common rows: %0d rows ahead, not %0d", test,
+               stream_name(stream), common, count, RUNAHEAD_ROWS);
+    else if (!passed)
+      $display("%s: %s stream, %0d common rows: %0d rows ahead and tready not held low", test,
+               stream_name(stream), common, count);
+  endtask
+
+  // Sweep the common rows for each selected stream
+  task automatic runahead(input string selected);
+    int unsigned runs = 0;
+    int unsigned failures = 0;
+    int unsigned stream_failures;
+    logic passed;
+    logic found = 1'b0;
+
+    check_output = 1'b0;
+    output_mode = OUTPUT_STEADY;
+    runahead_rows();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (selected != "all" && selected != stream_name(s)) continue;
+      found = 1'b1;
+      stream_failures = 0;
+      for (int common = 0; common <= RUNAHEAD_COMMON_MAX; common++) begin
+        runahead_run(s, common, passed);
+        runs++;
+        if (!passed) stream_failures++;
+      end
+      failures += stream_failures;
+      $display("%s: %s stream, %0d of %0d runs pass", test, stream_name(s),
+               RUNAHEAD_COMMON_MAX + 1 - stream_failures, RUNAHEAD_COMMON_MAX + 1);
+    end
+    if (!found)
+      fail($sformatf("unknown stream %s", selected));
+    $display("%s: %0d runs, %0d passed, %0d failed", test, runs, runs - failures, failures);
+    if (failures > 0)
+      fail($sformatf("%0d of %0d runs miss %0d rows ahead", failures, runs, RUNAHEAD_ROWS));
+  endtask
+
   // Sequencer
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -581,6 +767,11 @@ module cbr_tb;
         end
         start_segment("reset_b", INPUT_STEADY, OUTPUT_STEADY);
         wait_done();
+      end
+      "runahead": begin
+        string selected = "all";
+        void'($value$plusargs("stream=%s", selected));
+        runahead(selected);
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
