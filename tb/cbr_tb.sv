@@ -17,7 +17,11 @@ module cbr_tb;
   localparam int RUNAHEAD_QUIET = 300;
   localparam int RUNAHEAD_CYCLES = 2000;
   localparam logic [31:0] RUNAHEAD_CONFIG = 32'h0063_0000;
+  localparam int BURST_ROWS = 128;
+  localparam int BURST_FRAME_ROWS = 1024;
+  localparam logic [31:0] BURST_CONFIG = 32'h00FF_0000;
   localparam int STALL_CYCLES = 1000;
+  localparam int BURST_FRAME_CYCLES = 8192;
 
   // Beat line fields
   localparam int FLAG_LAST = 548;
@@ -663,6 +667,50 @@ module cbr_tb;
       fail($sformatf("%0d of %0d runs miss %0d rows ahead", failures, runs, RUNAHEAD_ROWS));
   endtask
 
+  // Serve one stream at a time in bursts of 128 rows
+  task automatic bursts();
+    logic stalled;
+    longint unsigned start;
+    logic [LINE-1:0] first;
+
+    load_case("bursts");
+    first = col_mem[0];
+    if (in_count[0] != BURST_FRAME_ROWS + 1 || in_count[1] != BURST_FRAME_ROWS ||
+        out_count != BURST_FRAME_ROWS || first[FLAG_USER] !== 1'b1 ||
+        first[31:0] !== BURST_CONFIG)
+      fail("case bursts is not one 32x1024 frame after its configuration beat");
+    segment = segment + 1;
+    $display("%s: case %s, %0d color beats, %0d rows, %0d output beats", test, case_name,
+             in_count[0], in_count[1], out_count);
+
+    direct_reset();
+    start = cycle;
+    for (int burst = 0; burst < BURST_FRAME_ROWS / BURST_ROWS; burst++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        direct_stop[s] = (burst + 1) * BURST_ROWS + (s == 0 ? 1 : 0);
+        direct_wait(stalled);
+        if (stalled)
+          fail($sformatf("deadlock: %s stream stalled %0d cycles at row %0d in burst %0d, %0d of %0d beats out",
+                         stream_name(s), STALL_CYCLES, direct_next[s] - (s == 0 ? 1 : 0), burst,
+                         out_index, out_count));
+        if (cycle - start > BURST_FRAME_CYCLES)
+          fail($sformatf("frame not delivered within %0d cycles", BURST_FRAME_CYCLES));
+      end
+      $display("%s: burst %0d delivered on every stream, %0d of %0d beats out", test, burst,
+               out_index, out_count);
+    end
+
+    // Wait for the output, then for any extra beat
+    while (out_index < out_count) begin
+      @(negedge clk);
+      if (cycle - start > BURST_FRAME_CYCLES)
+        fail($sformatf("deadlock: %0d of %0d beats out after %0d cycles", out_index, out_count,
+                       BURST_FRAME_CYCLES));
+    end
+    $display("%s: frame done in %0d cycles", test, cycle - start);
+    repeat (DRAIN_CYCLES) @(negedge clk);
+  endtask
+
   // Sequencer
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -773,6 +821,7 @@ module cbr_tb;
         void'($value$plusargs("stream=%s", selected));
         runahead(selected);
       end
+      "bursts": bursts();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -252,10 +252,17 @@ def reset_cases():
     return [first, second, third, fourth]
 
 
+def bursts():
+    # One strip of 1024 rows, sent to the bench in 128-row bursts per stream
+    case = Case("bursts")
+    case.frame(32, 1024, 0, model.random_frame(32, 1024, 0, seed=71))
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     cases = [workload(), frame512(), edges(), frames(), mixed(), framegap()] + small_frames()
-    cases += reset_cases()
+    cases += reset_cases() + [bursts()]
     for case in cases:
         case.write()
     print("%d cases written to %s" % (len(cases), os.path.relpath(CASES, ROOT)))
