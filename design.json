@@ -56,7 +56,11 @@
    "+test=stress +seed=4",
    "+test=framegap",
    "+test=small",
-   "+test=reset"
+   "+test=reset",
+   "+test=runahead +stream=color",
+   "+test=runahead +stream=history",
+   "+test=runahead +stream=ids",
+   "+test=bursts"
   ],
   "timescale": "1ns/1ps"
  },

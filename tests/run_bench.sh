@@ -18,6 +18,10 @@ runs=(
   "+test=framegap"
   "+test=small"
   "+test=reset"
+  "+test=runahead +stream=color"
+  "+test=runahead +stream=history"
+  "+test=runahead +stream=ids"
+  "+test=bursts"
 )
 passed=0
 failed=0
