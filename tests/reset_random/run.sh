@@ -13,7 +13,7 @@ scenarios="idle traffic"
 
 usage() {
   echo "usage: $0 [--mutant]"
-  echo "  --mutant  run on a copy of the RTL without the strip buffers' read_left reset, expecting a failure"
+  echo "  --mutant  run on a copy of the RTL without the strip buffers' row count reset, expecting a failure"
 }
 
 mode=rtl
@@ -32,14 +32,14 @@ if [ "$mode" = mutant ]; then
   rm -rf "$rtl_dir"
   mkdir -p "$rtl_dir"
   cp rtl/*.v "$rtl_dir"/
-  sed -i "/^            read_left <= 7'd0;$/d" "$rtl_dir/cbr_strip_buffer.v"
+  sed -i "/^            rows <= 8'd0;$/d" "$rtl_dir/cbr_strip_buffer.v"
   removed=$(diff rtl/cbr_strip_buffer.v "$rtl_dir/cbr_strip_buffer.v" | grep -c '^<')
   if [ "$removed" -ne 1 ]; then
     echo "mutant not made: $removed lines removed from cbr_strip_buffer.v, expected 1"
     echo "0 passed, 1 failed"
     exit 1
   fi
-  echo "mutant: reset of read_left removed from $rtl_dir/cbr_strip_buffer.v"
+  echo "mutant: reset of the row count removed from $rtl_dir/cbr_strip_buffer.v"
 fi
 echo "RTL from $rtl_dir"
 

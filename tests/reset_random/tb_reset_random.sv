@@ -326,9 +326,9 @@ module tb_reset_random;
 
   // Show a few registers of the random start state
   task automatic show_start();
-    $display("start state: control in_frame %b rows_left %0d phase %0d, merge count %0d, color read_left %0d, tile 7 alloc head %h",
+    $display("start state: control in_frame %b rows_left %0d phase %0d, merge count %0d, color rows %0d, tile 7 alloc head %h",
              dut.u_control.in_frame, dut.u_control.rows_left, dut.u_control.phase,
-             dut.u_merge.count, dut.u_buffer_color.read_left, dut.u_tile_7.u_alloc.head);
+             dut.u_merge.count, dut.u_buffer_color.rows, dut.u_tile_7.u_alloc.head);
   endtask
 
   // Sequencer

@@ -239,16 +239,34 @@ module tb_cbr_top;
             $display("ERROR cycle %0d: tile pair without a slot two cycles before", cycle);
             errors = errors + 1;
         end
-        if (rst_n && dut.u_buffer_color.write && dut.u_buffer_color.write_address == 7'd64) begin
+        if (rst_n && ((dut.u_buffer_color.bank0_write && dut.u_buffer_color.bank0_rows == 7'd64) ||
+                      (dut.u_buffer_color.bank1_write && dut.u_buffer_color.bank1_rows == 7'd64))) begin
             $display("ERROR cycle %0d: color row written into a full bank", cycle);
             errors = errors + 1;
         end
-        if (rst_n && dut.u_buffer_history.write && dut.u_buffer_history.write_address == 7'd64) begin
+        if (rst_n && ((dut.u_buffer_color.bank0_write && dut.u_buffer_color.bank0_read) ||
+                      (dut.u_buffer_color.bank1_write && dut.u_buffer_color.bank1_read))) begin
+            $display("ERROR cycle %0d: color bank read and written in one cycle", cycle);
+            errors = errors + 1;
+        end
+        if (rst_n && ((dut.u_buffer_history.bank0_write && dut.u_buffer_history.bank0_rows == 7'd64) ||
+                      (dut.u_buffer_history.bank1_write && dut.u_buffer_history.bank1_rows == 7'd64))) begin
             $display("ERROR cycle %0d: history row written into a full bank", cycle);
             errors = errors + 1;
         end
-        if (rst_n && dut.u_buffer_ids.write && dut.u_buffer_ids.write_address == 7'd64) begin
+        if (rst_n && ((dut.u_buffer_history.bank0_write && dut.u_buffer_history.bank0_read) ||
+                      (dut.u_buffer_history.bank1_write && dut.u_buffer_history.bank1_read))) begin
+            $display("ERROR cycle %0d: history bank read and written in one cycle", cycle);
+            errors = errors + 1;
+        end
+        if (rst_n && ((dut.u_buffer_ids.bank0_write && dut.u_buffer_ids.bank0_rows == 7'd64) ||
+                      (dut.u_buffer_ids.bank1_write && dut.u_buffer_ids.bank1_rows == 7'd64))) begin
             $display("ERROR cycle %0d: ID row written into a full bank", cycle);
+            errors = errors + 1;
+        end
+        if (rst_n && ((dut.u_buffer_ids.bank0_write && dut.u_buffer_ids.bank0_read) ||
+                      (dut.u_buffer_ids.bank1_write && dut.u_buffer_ids.bank1_read))) begin
+            $display("ERROR cycle %0d: ID bank read and written in one cycle", cycle);
             errors = errors + 1;
         end
         if (dut.beat && dut.u_merge.count == 3'd5 && dut.u_merge.to_body) begin
