@@ -274,12 +274,14 @@ tile), and every chain shifts in ``make scan-sim`` at 1ff0ee1. Every clock gate 
    * - budget outside the block in shift, every port
      - 40% of the period (2.0 ns)
    * - capture
-     - functional mode, with ``scan_en`` at 0
+     - one clock with ``scan_en`` at 0, at the shift period or the
+       functional one
 
-Neither mode times a path from ``scan_en``. The functional mode holds it at
-0 and the shift mode at 1, so the block gives no figure for how long it
-takes to settle across the block. Change ``scan_en`` only while ``clk`` is
-stopped, and let it settle before the next edge.
+The shift mode times every path from ``scan_en`` (to the scan flip-flops,
+the tiles and the test enables of the clock gates) against the same 2.0 ns
+budget as every other port, for shift and capture cycles alike. The
+functional mode holds ``scan_en`` at 0 and times nothing from it, so change
+``scan_en`` only at the shift period, within 2.0 ns of the clock edge.
 
 Power
 -----

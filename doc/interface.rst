@@ -96,7 +96,8 @@ clock edge at the registers.
      - in
      - 1
      - scan shift enable, 0 in functional mode
-     - 400 ps input delay
+     - held at 0 in functional mode; 2,000 ps input delay in the scan shift
+       mode
    * - ``scan_in``
      - in
      - 16

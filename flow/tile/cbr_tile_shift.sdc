@@ -7,9 +7,6 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high, because this mode only shifts the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -41,6 +38,8 @@ set_max_delay 5000 -ignore_clock_latency -from $strap_inputs
 set_false_path -hold -from $strap_inputs
 
 # Reset and scan
+# scan_en is left free, so that its paths to the scan flops and to the clock
+# gates' test enables are timed against the same budget as every other input.
 set control_inputs [get_ports {rst_n scan_en scan_in}]
 set_input_delay {*}$outside -max 2000 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

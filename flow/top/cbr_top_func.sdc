@@ -24,10 +24,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Hold scan_en low, because the functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Drop the functional-period checks from scan_en in the flow, because
-    # scan_en is 0 throughout functional mode and only changes between shift
-    # and capture. The shift mode times it at its own period in sign-off.
-    set_false_path -from [get_ports scan_en]
+    # Drop setup at the functional period from scan_en in the flow, because
+    # scan_en only changes between shift and capture with the clock slow.
+    # Hold is kept, so that the flow repairs the hold that the shift mode
+    # checks at sign-off, where scan_en is timed at the shift period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port drivers and loads

@@ -18,10 +18,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# Hold the chains in shift for the whole mode. This also opens every clock
-# gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
@@ -32,6 +28,9 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.4 * $period}]
 
 # Every port gets 40% of the shift period
+# scan_en is left free, so that its paths to the scan flops, the tiles and the
+# clock gates' test enables are timed against this budget, in shift and in
+# capture.
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
