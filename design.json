@@ -57,10 +57,7 @@
    "+test=framegap",
    "+test=small",
    "+test=reset",
-   "+test=runahead +stream=color",
-   "+test=runahead +stream=history",
-   "+test=runahead +stream=ids",
-   "+test=bursts"
+   "+test=runahead"
   ],
   "timescale": "1ns/1ps"
  },

@@ -14,7 +14,10 @@ module cbr_tb;
   // Buffer depth tests
   localparam int RUNAHEAD_ROWS = 129;
   localparam int RUNAHEAD_COMMON_MAX = 64;
-  localparam int RUNAHEAD_QUIET = 300;
+  // Watch tready for 32 cycles. A row taken leaves the pipeline within 27
+  // cycles (24 and up to three empty slots), and tready and the source's tvalid
+  // add one register each, so any space freed late shows inside the watch.
+  localparam int RUNAHEAD_QUIET = 32;
   localparam int RUNAHEAD_CYCLES = 2000;
   localparam logic [31:0] RUNAHEAD_CONFIG = 32'h0063_0000;
   localparam int BURST_ROWS = 128;
@@ -636,20 +639,17 @@ module cbr_tb;
                stream_name(stream), common, count);
   endtask
 
-  // Sweep the common rows for each selected stream
-  task automatic runahead(input string selected);
+  // Sweep the common rows for each stream
+  task automatic runahead();
     int unsigned runs = 0;
     int unsigned failures = 0;
     int unsigned stream_failures;
     logic passed;
-    logic found = 1'b0;
 
     check_output = 1'b0;
     output_mode = OUTPUT_STEADY;
     runahead_rows();
     for (int s = 0; s < STREAMS; s++) begin
-      if (selected != "all" && selected != stream_name(s)) continue;
-      found = 1'b1;
       stream_failures = 0;
       for (int common = 0; common <= RUNAHEAD_COMMON_MAX; common++) begin
         runahead_run(s, common, passed);
@@ -660,8 +660,6 @@ module cbr_tb;
       $display("%s: %s stream, %0d of %0d runs pass", test, stream_name(s),
                RUNAHEAD_COMMON_MAX + 1 - stream_failures, RUNAHEAD_COMMON_MAX + 1);
     end
-    if (!found)
-      fail($sformatf("unknown stream %s", selected));
     $display("%s: %0d runs, %0d passed, %0d failed", test, runs, runs - failures, failures);
     if (failures > 0)
       fail($sformatf("%0d of %0d runs miss %0d rows ahead", failures, runs, RUNAHEAD_ROWS));
@@ -679,11 +677,17 @@ module cbr_tb;
         out_count != BURST_FRAME_ROWS || first[FLAG_USER] !== 1'b1 ||
         first[31:0] !== BURST_CONFIG)
       fail("case bursts is not one 32x1024 frame after its configuration beat");
+
+    // Leave at once, because the run stops only at the end of this time step
+    if (failed) return;
+
     segment = segment + 1;
     $display("%s: case %s, %0d color beats, %0d rows, %0d output beats", test, case_name,
              in_count[0], in_count[1], out_count);
 
+    // Check the output from this reset on, since the sweep left it unchecked
     direct_reset();
+    check_output = 1'b1;
     start = cycle;
     for (int burst = 0; burst < BURST_FRAME_ROWS / BURST_ROWS; burst++) begin
       for (int s = 0; s < STREAMS; s++) begin
@@ -817,11 +821,9 @@ module cbr_tb;
         wait_done();
       end
       "runahead": begin
-        string selected = "all";
-        void'($value$plusargs("stream=%s", selected));
-        runahead(selected);
+        runahead();
+        if (!failed) bursts();
       end
-      "bursts": bursts();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -18,10 +18,7 @@ runs=(
   "+test=framegap"
   "+test=small"
   "+test=reset"
-  "+test=runahead +stream=color"
-  "+test=runahead +stream=history"
-  "+test=runahead +stream=ids"
-  "+test=bursts"
+  "+test=runahead"
 )
 passed=0
 failed=0
@@ -38,9 +35,11 @@ tail -n 1 "$build/model.log"
 echo "generating the cases"
 python3 tests/gen_cases.py || { echo "0 passed, 1 failed"; exit 1; }
 
-# Build the bench
+# Build the bench at -O1, as sign-off does. The default -Os runs this design
+# about 2.5 times slower.
 echo "building the bench"
 if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module cbr_tb --Mdir "$build/obj" -o cbr_tb \
     tb/cbr_tb.sv rtl/*.v sim/*.v > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
@@ -49,20 +48,23 @@ if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
 fi
 
 # Run each entry and judge its last line
+rm -f "$build"/test-*.log
 start=$SECONDS
 for run in "${runs[@]}"; do
   name=$(echo "${run//+/}" | tr ' ' ',')
   log="$build/${name//=/-}.log"
+  begun=$EPOCHREALTIME
   # shellcheck disable=SC2086
   timeout 120 "$build/obj/cbr_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
+  took=$(awk -v from="$begun" -v to="$EPOCHREALTIME" 'BEGIN { printf "%.1f s", to - from }')
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
-    echo "pass  $name"
+    echo "pass  $name ($took)"
   else
     failed=$((failed + 1))
-    echo "FAIL  $name (exit $status)"
+    echo "FAIL  $name (exit $status, $took)"
     grep -v '^- ' "$log" | tail -n 12 | sed 's/^/      /'
   fi
 done
