@@ -63,7 +63,7 @@ reset-x-broken:
 # Minimum-length resets from random start states, and the same runs on a copy
 # of the RTL with one reset removed, which must fail
 .PHONY: reset-random reset-random-broken mutant-92 mutant-99 mutant-99-proof mutant-92-proof mutant-92-proof-broken \
-        mutant-99-proof-broken
+        mutant-99-proof-broken mutant-109-proof mutant-109-proof-broken
 reset-random:
 	bash tests/reset_random/run.sh
 
@@ -93,6 +93,14 @@ mutant-92-proof:
 
 mutant-92-proof-broken:
 	bash tests/mutants/prove_92.sh --broken
+
+# Mutant 109 never changes an output of tile 1's scheduler, and a broken
+# copy of its proof bench with one-cycle resets, which must be refuted
+mutant-109-proof:
+	bash tests/mutants/prove_109.sh
+
+mutant-109-proof-broken:
+	bash tests/mutants/prove_109.sh --broken
 
 # Scan shift on the final netlists of both levels
 scan-sim:
