@@ -393,3 +393,16 @@ layout checks are in the run records.
        ``m_out_tvalid`` is high.
      - ``make mutant-99-proof``, and ``make mutant-99-proof-broken``, whose
        weakened bench must be refuted
+   * - M3
+     - Sign-off's mutant 109 (the reset of ``stage0_top_valid`` in
+       ``u_tile_1.u_sched`` removed) survives the bench: no bench frame
+       shows a difference at the ports.
+     - low
+     - None in the design. A proof shows that the scheduler and its mutant,
+       started in one state, agree on every output in every cycle when
+       every reset lasts at least 8 cycles (PDR), because the flop reloads
+       the cleared ``row_valid`` at the second reset edge. Power-up reset
+       pulses shorter than that, from unknown reset registers in the first
+       three cycles, are outside the proof.
+     - ``make mutant-109-proof``, and ``make mutant-109-proof-broken``,
+       which allows one-cycle resets and must be refuted

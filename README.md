@@ -25,6 +25,13 @@ project's own flat clock check, `make flat-clock` on P14 and T17 at
 against 595 ps, 140.0 ps spread at SS against 60 ps), so the design is not
 signed off (section "Open items").
 
+The RTL and constraints after release 1.1 differ from it in two ways. Each
+strip buffer now holds 128 rows plus the input register ahead of the other
+streams from any state, where release 1.1 held a lone stream at 66 rows
+(section "RTL changes after freeze"), and the shift mode of both levels
+times `scan_en`. Release 1.1 is the last layout that passed sign-off; the
+layout of the changed RTL has not passed sign-off yet.
+
 ## Targets and measured results
 
 Figures marked (estimate) rest on the SRAM's typical-only timing model or
@@ -33,11 +40,11 @@ on the tile's abstract and timing views, not on a flat layout.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | sign-off bench, T10 run at 97a4f2b |
-| Bit-exact output | every beat of frames up to 512x256 | 14 of 14 bench items pass | sign-off bench, CI rehearsal at 8b892c9 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, two control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof`); since the merge change the draw numbers the second one 98 | sign-off mutants at 4e2d1cf (637 s); both proofs passed again on that RTL |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at 8b892c9 |
+| Bit-exact output | every beat of frames up to 512x256 | 15 of 15 bench items pass (12 runs) | sign-off bench at a791a65 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 30 of 30 and 17 of 20 in control; three control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof` for the draw's 98, `make mutant-109-proof`) | sign-off mutants at a791a65 (896 s) |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at a791a65 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 1ff0ee1 |
-| 3840x2160 frame | about 0.25 ms | 230.42 us, the 259,223 cycles from the arrival of the first row to the last output beat | `make frame-time` at 99a7e60, whose printed count of 259,274 cycles also holds the configuration beat's cycle and the 50 cycles that the bench waits after the frame |
+| 3840x2160 frame | about 0.25 ms | 230.42 us, the 259,223 cycles from the arrival of the first row to the last output beat | `make frame-time` at 3bc507b (99a7e60 before it, with the same figure), whose printed count of 259,274 cycles also holds the configuration beat's cycle and the 50 cycles that the bench waits after the frame |
 | Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T17 (second ECO round), `make signoff` and `signoff run --release` at 1ff0ee1 (T15 at 9088294 and T14 at b6e85df before it; first signed off at acc2f14) |
 | Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.2 ps setup at SS, +10.4 ps hold at FF (T15: +24.7 and +4.25 ps) | T17 sign-off at 1ff0ee1 |
 | Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.8 ps spread at SS; 167.2 ps, 56.2 ps at FF (extracted, no derate): missed (T14: 76.7 and 56.1 ps) | `make tile-clock` on T17 at 1ff0ee1 |
@@ -122,8 +129,9 @@ met in release 1.1), and the items below.
 
 ## RTL changes after freeze
 
-The RTL was frozen at commit eb40037. Four changes followed, each for a
-sign-off result or a review case (the first three in 9f1d323):
+The RTL was frozen at commit eb40037. Five changes followed, each for a
+sign-off result, a review case or a bench failure (the first three in
+9f1d323, the fifth in 3bc507b):
 
 | Change | Reason |
 |---|---|
@@ -131,12 +139,20 @@ sign-off result or a review case (the first three in 9f1d323):
 | Each tile's `scan_in` is gated with `scan_en` in the top's RTL | sign-off equivalence and rtl, 16 macro inputs differ once the chains are stitched (P4) |
 | Color bits 31:30 are dropped at the tile's boundary and `m_out_tdata` bits 31:30 of each word are driven with 0 at the top | no register may hold a constant; the interface already gives these bits as 0 |
 | `m_out_tready` selects a hold mux in front of the output register and `m_out_tlast` instead of driving clock-gate enables; the merge's body entries are written at every beat (review row R5) | sign-off setup, -94.3 ps at SS from `m_out_tready` into the merge's entry gate enables, whose clock leads the port registers by 140 ps (P9) |
+| Each strip buffer keeps its two banks as FIFOs of their own with a 128-entry record of the bank of every stored row, in place of the ping-pong swap | a stream running alone stopped at 66 rows instead of 128 plus the input register, and a source of 128-row bursts on one stream at a time deadlocked (bench `runahead` and `bursts`, which fail on the RTL before it) |
 
 After the fourth, the bench (11 runs, with a check that `m_out_tdata`
 holds while `m_out_tvalid` is 0, which fails on the RTL before it),
 sign-off's bench, mutants and coverage, `make reset-x`, `make
 reset-random`, `make top-smoke` and both mutant proofs ran again and
 passed.
+
+After the fifth, the bench (12 runs; its `runahead` run fails on the RTL
+before it), sign-off's bench, mutants and coverage, `make reset-x`, `make
+reset-random` and `make top-smoke` passed on a791a65. The new RTL changed
+the mutant draw, and its new control survivor 109 (the reset of one
+scheduler flop in tile 1) has a proof of its own (`make mutant-109-proof`,
+review row M3).
 
 ## Layout
 
@@ -260,5 +276,7 @@ check by them; it has no row for any of its own checks.
 - The ingest's `s_ids_tvalid` paths into capture clock-gate enables are
   met at sign-off, but the structural fix of review row R5 (a hold mux in
   front of the ingest registers, as on the merge) was not made.
-- `scan_en` is untimed in both sign-off modes, which hold it by case
-  analysis; the integration notes give its timing.
+- From bfded18 on, the shift mode of both levels times `scan_en` against
+  the 2.0 ns port budget, and the top's flow repairs its hold. No layout
+  with these constraints has been through sign-off yet, so whether the
+  budget is met is not known.
