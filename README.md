@@ -152,7 +152,8 @@ before it), sign-off's bench, mutants and coverage, `make reset-x`, `make
 reset-random` and `make top-smoke` passed on a791a65. The new RTL changed
 the mutant draw, and its new control survivor 109 (the reset of one
 scheduler flop in tile 1) has a proof of its own (`make mutant-109-proof`,
-review row M3).
+review row M3). `make mutant-92-proof` and `make mutant-99-proof` passed
+again on that RTL (30 and 2 minutes).
 
 ## Layout
 
