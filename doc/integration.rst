@@ -377,8 +377,11 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-Release 1.1 (commit 1ff0ee1, tag ``v1.1``) passes sign-off at both
-levels: ``make signoff`` gave ``SIGNOFF PASS`` for the top (P14) and the
+The figures in these notes are release 1.1's. The current RTL, whose
+strip buffers hold 128 rows ahead and whose shift mode times ``scan_en``,
+has a tile that passes sign-off (T18) and a routed top (P15) that has not
+been through its ECO stages or sign-off. Release 1.1 (commit 1ff0ee1)
+passes sign-off at both levels: ``make signoff`` gave ``SIGNOFF PASS`` for the top (P14) and the
 tile (T17), and ``signoff run --release`` passed on the same databases.
 ``signoff/pending`` holds no row for a sign-off check. Release 1.1 differs from release 1.0
 (commit 9088294) by the tile's second ECO round, which adds 11 hold

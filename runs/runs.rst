@@ -349,3 +349,25 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0
      - SIGNOFF PASS (29 checks) in ``make signoff`` and with the release bars (``signoff run --release``); top-vt-util, scan-sim, reset-x, reset-random and handoff pass; flat clock fails as on P13 (610.1 ps, 140.0 ps at SS); worst slew 318.7 of 320 ps at SS
      - t17_p14_second_tile_eco
+   * - T18
+     - tile
+     - 5553911 (tile flow and RTL as at 1ff0ee1), from an empty build folder on a new machine
+     - final report, both ECO rounds, views; sign-off
+     - +24.2 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 checks) after the record took the shift mode's new figures (19,526 timed endpoints, 5 exceptions); ECO rounds equal to T15 and T17; tile-clock fails as on T17
+     - t18_p15_strip_buffer
+   * - P15
+     - top
+     - 5553911 (strip buffer of 3bc507b, scan_en constraints of bfded18), from an empty build folder
+     - final report (the ECO stage was stopped)
+     - -59.4 (final report)
+     - -3208.7
+     - -19.6 (FF, ECO's reading of the base)
+     - 0
+     - 0 (detailed route)
+     - 26,183 synthesized; 13.1% SLVT of 30,448 cells at placement; base 77 ps worse in setup than P13's, on the m_out_tready and rst_n trunks
+     - t18_p15_strip_buffer

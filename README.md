@@ -14,23 +14,34 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: both levels pass sign-off, and the design is not signed off.**
-`make signoff` on a clean clone of release 1.1 (tag `v1.1`, commit 1ff0ee1)
-gave `SIGNOFF PASS` for `cbr_tile` (T17, 27 checks: setup +24.2 ps at SS,
-hold +10.4 ps at FF) and for `cbr_top` (P14, 29 checks: setup +18.1 ps at
-SS, hold +4.5 ps at FF, IR drop 1.15% on VDD, 296.6 mW), and `signoff run
---release` then passed at both levels (section "Release 1.1"). The
-project's own flat clock check, `make flat-clock` on P14 and T17 at
-1ff0ee1, fails the specification's clock limits (610.1 ps insertion
-against 595 ps, 140.0 ps spread at SS against 60 ps), so the design is not
-signed off (section "Open items").
+**Status: not signed off.** The current RTL (strip buffers that hold 128
+rows ahead, and `scan_en` timed in the shift mode) has a tile that passes
+sign-off and a top that is routed but has not been through its ECO stages
+or sign-off:
 
-The RTL and constraints after release 1.1 differ from it in two ways. Each
-strip buffer now holds 128 rows plus the input register ahead of the other
-streams from any state, where release 1.1 held a lone stream at 66 rows
-(section "RTL changes after freeze"), and the shift mode of both levels
-times `scan_en`. Release 1.1 is the last layout that passed sign-off; the
-layout of the changed RTL has not passed sign-off yet.
+- `cbr_tile` (T18, built from an empty folder at 5553911): `SIGNOFF PASS`,
+  28 checks, setup +24.2 ps at SS and hold +10.4 ps at FF, the same
+  figures as T17.
+- `cbr_top` (P15, same build): routed with 0 detailed-route violations;
+  its final report reads -59.4 ps of setup at SS (175 endpoints, on the
+  `m_out_tready` and `rst_n` trunks) and -19.6 ps of hold at FF, 77 ps
+  worse in setup than P13's base. Its ECO, threshold-voltage stage and
+  sign-off have not run (record T18 and P15).
+
+Release 1.1 (commit 1ff0ee1), on the RTL before the change,
+passed sign-off at both levels in `make signoff` on a clean clone: `SIGNOFF
+PASS` for `cbr_tile` (T17, 27 checks: setup +24.2 ps at SS, hold +10.4 ps
+at FF) and for `cbr_top` (P14, 29 checks: setup +18.1 ps at SS, hold +4.5
+ps at FF, IR drop 1.15% on VDD, 296.6 mW), and `signoff run --release` then
+passed at both levels (section "Release 1.1"). It is not signed off
+either: the project's own flat clock check, `make flat-clock` on P14 and
+T17 at 1ff0ee1, fails the specification's clock limits (610.1 ps
+insertion against 595 ps, 140.0 ps spread at SS against 60 ps; section
+"Open items"). Its strip buffers hold a lone stream at 66 rows (section
+"RTL changes after freeze").
+
+The figures in the table below are those of release 1.1 where they come
+from a layout, and of the current RTL where they come from simulation.
 
 ## Targets and measured results
 
@@ -73,7 +84,7 @@ Run names refer to the records in [runs/](runs/runs.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 1ff0ee1, tagged `v1.1`. It adds the tile's second
+Release 1.1 is commit 1ff0ee1. It adds the tile's second
 ECO round (`make tile-eco2`, the `eco2` variant) to `make signoff`: the
 first round repairs hold on the base's wires, and the full detailed route
 that follows left the tile +4.25 ps of hold at FF; the second round starts
@@ -103,7 +114,7 @@ same flow up to the tile's first ECO round and the top's final report.
 
 ## Release 1.0
 
-Release 1.0 is commit 9088294, tagged `v1.0`. It was built once from
+Release 1.0 is commit 9088294. It was built once from
 nothing: `make signoff TOP_CORES=12 ECO_CORES=12` on a clean clone of it
 with an empty build folder (runs T15 and P13). The stages of both levels
 took 5 hours (the tile on 6 threads, the top on 12); the run was stopped
@@ -278,6 +289,12 @@ check by them; it has no row for any of its own checks.
   met at sign-off, but the structural fix of review row R5 (a hold mux in
   front of the ingest registers, as on the merge) was not made.
 - From bfded18 on, the shift mode of both levels times `scan_en` against
-  the 2.0 ns port budget, and the top's flow repairs its hold. No layout
-  with these constraints has been through sign-off yet, so whether the
-  budget is met is not known.
+  the 2.0 ns port budget, and the top's flow repairs its hold. The tile
+  meets it (T18 sign-off, slack 30 of 30 items). The top's layout with
+  these constraints (P15) has not been through sign-off yet, so whether
+  the top meets it is not known.
+- P15's routed base reads -59.4 ps of setup at SS, 77 ps worse than
+  P13's, on paths from `m_out_tready` into the merge heads and from
+  `rst_n`, none of them through a strip buffer. The ECO keeps those
+  trunks from its repairs, so it may not recover them; its run did not
+  finish (record T18 and P15).
