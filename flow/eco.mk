@@ -9,11 +9,14 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_CORES ?= 4
 ECO_SETUP_REPAIR ?= 1
+# 0 keeps the setup repair from buffering and cloning (flow/common/eco.tcl)
+ECO_SETUP_BUFFERING ?= 1
 # A level may repair slew and capacitance with other margins (percent) than
 # its flow's; empty keeps the flow's SLEW_MARGIN and CAP_MARGIN.
 ECO_SLEW_MARGIN ?=
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN)) \
+	$(if $(filter 0,$(ECO_SETUP_BUFFERING)),ECO_SETUP_BUFFERING=0)
 
 # The top runs in its own build folder unless told otherwise
 TOP_WORK ?= $(TOP_BUILD)
@@ -72,8 +75,8 @@ TOP_FINAL_ARGS = NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TILE_FINAL_VIEWS)
 TILE_SAME_ABSTRACT = cmp -s $(TILE_PLAN_VIEWS)/cbr_tile.lef $(TILE_FINAL_VIEWS)/cbr_tile.lef || \
 	{ echo "The tile's abstract in $(TILE_FINAL_VIEWS) differs from the one in $(TILE_PLAN_VIEWS) that the top was implemented on; redo the top on the final views."; exit 1; }
 
-# The top's own edit: split capture-gate enables, keep hold buffers off the
-# handshake trunks
+# The top's own edit: split capture-gate enables, delay the clocks of the
+# merge's far head gates, keep hold buffers off the stream handshake trunks
 TOP_ECO_EDIT := $(ECO_ROOT)/flow/top/eco_edit.tcl
 
 # The top repairs setup to 15 ps: sign-off's extraction read the worst port

@@ -190,8 +190,16 @@ log_cmd repair_design {*}$design_args -verbose
 # net that the incremental global router no longer held (GRT-0013), which
 # stopped the stage before its hold repair. ECO_SETUP_REPAIR 0 leaves setup
 # to the base, for a miss that the ECO cannot repair.
+# ECO_SETUP_BUFFERING 0 keeps the setup repair to sizing, threshold-voltage
+# and pin swaps: on P15's top, with the edit's head clock delays in place,
+# its buffering and cloning on routed nets, which it then reads on estimated
+# wires, took its own reading from -18.9 to -75.4 ps.
+set setup_args {}
+if {[env_var_exists_and_non_empty ECO_SETUP_BUFFERING] && !$::env(ECO_SETUP_BUFFERING)} {
+    set setup_args {-skip_buffering -skip_gate_cloning}
+}
 if {![env_var_exists_and_non_empty ECO_SETUP_REPAIR] || $::env(ECO_SETUP_REPAIR)} {
-    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$setup_args -verbose
 } else {
     puts "eco: setup repair left out (ECO_SETUP_REPAIR 0)"
 }

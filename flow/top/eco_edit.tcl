@@ -1,5 +1,6 @@
-# Top ECO edit: split the capture-gate enables, and keep the repairs off the
-# logic from rst_n and the handshake trunks
+# Top ECO edit: split the capture-gate enables, delay the clocks of the
+# merge's far head gates, and keep the repairs off the logic from rst_n and
+# the stream handshake trunks
 #
 # Sourced by eco.tcl after the base figures and before the repairs; it sets
 # ::eco_edits to the number of cells added.
@@ -40,9 +41,11 @@
 #    BUFx2 (38 ps at SS) on the buffered trunk of m_out_tready ahead of its
 #    fan-out to 132 merge registers, whose setup then read -34.3 ps. The
 #    repair weighs setup on estimated wires for the nets it touches. The
-#    nets from each handshake and reset port through its buffers and
-#    inverters are marked dont_touch, so hold buffers go on the branches of
-#    single endpoints, whose own setup the repair checks.
+#    nets from each s_*_tvalid port through its buffers and inverters are
+#    marked dont_touch, so hold buffers go on the branches of single
+#    endpoints, whose own setup the repair checks. m_out_tready's trunk is
+#    no longer kept (section 3 below says why), and its far heads get later
+#    clocks instead (section 2).
 
 set fanout_limit [expr {[env_var_exists_and_non_empty ECO_ENABLE_FANOUT] ? $::env(ECO_ENABLE_FANOUT) : 4}]
 set ::eco_edits 0
@@ -152,13 +155,105 @@ dict for {name enables} $drivers {
               [expr {$far_x / $microns}] [expr {$far_y / $microns}] $copy_name [$input getName]]
 }
 
+# 2. Head clock delays
+# m_out_tready selects the hold mux of the 480 head bits, whose 16 words lie
+# along the south edge over about 640 um with the port in the middle, and
+# the east half of the merge band clocks its head gates about 30 ps before
+# the west half. On P15's base the east words read -4.4 to -59.4 ps of
+# setup from m_out_tready at SS (words[15] at x 681 um, its gate clocked at
+# 461.8 ps against 504.9 ps for the latest gate), and the trunk, which part
+# 3 kept from the repairs until then, could not be mended by the ECO. Each
+# word's head gate whose heads read less than ECO_HEAD_SETUP_GOAL ps (15
+# unless given) gets a chain of BUFx4 ahead of its clock pin, one for every
+# ECO_HEAD_DELAY_STEP ps (25, a BUFx4's delay at SS on a short net) of the
+# shortfall, as far as its clock arrival stays within ECO_HEAD_CLOCK_SPAN
+# ps (20) after the latest head gate's. The span keeps the heads, which
+# also launch m_out_tdata, near the other registers on port paths, which
+# sign-off holds within 5% of the period of the mean. Paths that the heads
+# launch and capture alike (the hold loop) do not move; the paths from the
+# body and the incoming words gain the same setup and lose it in hold,
+# which the hold repair below restores. A session on P15's base, with the
+# new nets unextracted, read the worst head setup at SS move from -59.4 to
+# +7.6 ps and the worst head hold at FF from +29.6 to -1.3 ps with 20
+# buffers and no span (run P15, before this edit).
+set head_goal [expr {[env_var_exists_and_non_empty ECO_HEAD_SETUP_GOAL] ? $::env(ECO_HEAD_SETUP_GOAL) : 15.0}]
+set head_step [expr {[env_var_exists_and_non_empty ECO_HEAD_DELAY_STEP] ? $::env(ECO_HEAD_DELAY_STEP) : 25.0}]
+set head_span [expr {[env_var_exists_and_non_empty ECO_HEAD_CLOCK_SPAN] ? $::env(ECO_HEAD_CLOCK_SPAN) : 20.0}]
+set head_pins [dict create]
+set head_gates [dict create]
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_merge/words\[([0-9]+)\]\.head\[} $name -> word]} {
+        dict lappend head_pins $word [get_pins -of_objects $cell -filter "name == D"]
+    } elseif {[regexp {^u_merge/words\[([0-9]+)\]\.u_head_gate/u_icg$} $name -> word]} {
+        dict set head_gates $word [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+}
+if {[dict size $head_gates] != 16 || [dict size $head_pins] != 16} {
+    error "eco_edit.tcl: [dict size $head_gates] head gates and [dict size $head_pins] words of heads found, 16 expected"
+}
+set latest -1e9
+dict for {word pin} $head_gates {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set head_buffers 0
+foreach word [lsort -integer [dict keys $head_gates]] {
+    set pin [dict get $head_gates $word]
+    set arrival [get_property $pin arrival_max_rise]
+    set path [lindex [find_timing_paths -to [dict get $head_pins $word] -path_delay max -scenes $setup_corner] 0]
+    set slack [get_property $path slack]
+    set need [expr {$head_goal - $slack}]
+    set room [expr {$latest + $head_span - $arrival}]
+    set count [expr {min(int(ceil($need / $head_step)), int(floor(($room + $head_step / 3.0) / $head_step)))}]
+    if {$count <= 0} {
+        continue
+    }
+    set gate [$block findInst "u_merge/words\\\[$word\\\].u_head_gate/u_icg"]
+    if {$gate eq "NULL"} {
+        error "eco_edit.tcl: no database instance for the head gate of word $word"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set chain_nets {}
+    for {set index 0} {$index < $count} {incr index} {
+        set feed [$clock_iterm getNet]
+        set delay_name head_clock_delay_${word}_$index
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $delay_name]
+        set delay_net [odb::dbNet_create $block ${delay_name}_net]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $clock_iterm disconnect
+        $clock_iterm connect $delay_net
+        $delay setLocation [expr {$gate_x - round(2.0 * $microns)}] $gate_y
+        $delay setPlacementStatus PLACED
+        lappend chain_nets $delay_net
+        incr ::eco_edits
+        incr head_buffers
+    }
+    # Marked once the chain is whole, since no pin joins a dont_touch net
+    foreach delay_net $chain_nets {
+        $delay_net setDoNotTouch 1
+        lappend ::eco_dont_touch_nets $delay_net
+    }
+    puts [format "eco_edit.tcl: words\[%d\] heads at %.1f ps of setup, gate clock at %.1f ps (latest %.1f): %d delay buffers" \
+              $word $slack $arrival $latest $count]
+}
+puts "eco_edit.tcl: $head_buffers head clock delay buffers"
+
 log_cmd global_route -end_incremental
 
-# 2 and 3. Keep the repairs off the handshake trunks and the logic from
-# rst_n: from the handshake ports through buffers and inverters, from rst_n
-# through every cell up to the registers
+# 3. Keep the repairs off the stream handshake trunks and the logic from
+# rst_n: from each s_*_tvalid port through buffers and inverters, from rst_n
+# through every cell up to the registers. A net whose loads are all
+# registers, latches or clock gates stays free, so that the hold repair can
+# buffer it: P15's first ECO stopped in the hold repair on ODB-0372 (a load
+# of a dont_touch net) with rst_n into u_reset/rst_n_port at -19.6 ps of
+# hold at FF. m_out_tready is no longer kept: its trunk was the setup miss
+# of P15's base, which the repairs could not reach while it was kept, and
+# the same ECO's hold repair stopped on a load of that trunk.
 set protected 0
-foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
+foreach port {s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
         error "eco_edit.tcl: no port $port"
@@ -170,20 +265,18 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
         if {[$net isDoNotTouch]} {
             continue
         }
-        $net setDoNotTouch 1
-        lappend ::eco_dont_touch_nets $net
-        incr protected
+        set combinational 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set master [[$iterm getInst] getMaster]
             set cell [$master getName]
-            if {$port eq "rst_n"} {
-                if {[$master getType] ne "CORE" || [regexp {^(SDFH|DFF|DLL|ICG)} $cell]} {
-                    continue
-                }
-            } elseif {![regexp {^(BUF|INV|HB)} $cell]} {
+            if {[$master getType] ne "CORE" || [regexp {^(SDFH|DFF|DLL|ICG)} $cell]} {
+                continue
+            }
+            incr combinational
+            if {$port ne "rst_n" && ![regexp {^(BUF|INV|HB)} $cell]} {
                 continue
             }
             foreach output [[$iterm getInst] getITerms] {
@@ -192,6 +285,12 @@ foreach port {m_out_tready s_col_tvalid s_his_tvalid s_ids_tvalid rst_n} {
                 }
             }
         }
+        if {$combinational == 0 && [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend ::eco_dont_touch_nets $net
+        incr protected
     }
 }
 puts "eco_edit.tcl: $enable_copies enable drivers copied, $protected handshake trunk and reset logic nets kept from the repairs"
