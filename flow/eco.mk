@@ -95,6 +95,12 @@ top-eco: ECO_HOLD_MARGIN = 20
 # against 320 after the ECO's detailed route; repaired to 20%, 4 pins read
 # up to 328.6 ps at sign-off (P10's fourth full ECO).
 top-eco: ECO_SLEW_MARGIN = 30
+# The top's setup repair only sizes and swaps. On P15 with the edit's head
+# clock delays, the ECO's repair started at -18.9 ps and its own reading,
+# with each touched net on estimated wires, fell to -75.4 ps with buffering
+# and cloning (that run was stopped before its route) and to -57.2 ps
+# without; buffering also changes the routed topology, sizing does not.
+top-eco: ECO_SETUP_BUFFERING = 0
 top-eco:
 	$(TILE_SAME_ABSTRACT)
 	cd $(ECO_ROOT) && $(call eco_stamp,check,$(TOP_WORK),cbr_top,base,$(TOP_ECO_EDIT),$(TILE_FINAL_VIEW_FILES)) || \
