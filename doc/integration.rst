@@ -281,7 +281,10 @@ The shift mode times every path from ``scan_en`` (to the scan flip-flops,
 the tiles and the test enables of the clock gates) against the same 2.0 ns
 budget as every other port, for shift and capture cycles alike. The
 functional mode holds ``scan_en`` at 0 and times nothing from it, so change
-``scan_en`` only at the shift period, within 2.0 ns of the clock edge.
+``scan_en`` only at the shift period, within 2.0 ns of the clock edge. The
+top's layout of the current RTL (run P15) does not meet this budget from
+``scan_en``: at SS its scan-enable fan-out settles up to 5.47 ns after the
+port, 2.62 ns too late, while the tile meets it (README, "Open items").
 
 Power
 -----

@@ -362,12 +362,12 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - t18_p15_strip_buffer
    * - P15
      - top
-     - 5553911 (strip buffer of 3bc507b, scan_en constraints of bfded18), from an empty build folder
-     - final report (the ECO stage was stopped)
-     - -59.4 (final report)
-     - -3208.7
-     - -19.6 (FF, ECO's reading of the base)
+     - 5553911 (strip buffer of 3bc507b, scan_en constraints of bfded18), from an empty build folder; ECO and threshold-voltage stages at 7155c5f
+     - threshold-voltage stage (base: -59.4 ps, TNS -3208.7)
+     - -58.0 (after the ECO and Vt stage)
+     - -725.9
+     - +9.4 (FF)
      - 0
-     - 0 (detailed route)
-     - 26,183 synthesized; 13.1% SLVT of 30,448 cells at placement; base 77 ps worse in setup than P13's, on the m_out_tready and rst_n trunks
+     - 0 (ECO's detailed route)
+     - 26,183 synthesized; 13.1% SLVT of 30,448 cells at placement; the ECO's head clock delays mend m_out_tready into the heads, and tile 0's out_valid into a far merge entry gate misses instead
      - t18_p15_strip_buffer

@@ -16,17 +16,25 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 **Status: not signed off.** The current RTL (strip buffers that hold 128
 rows ahead, and `scan_en` timed in the shift mode) has a tile that passes
-sign-off and a top that is routed but has not been through its ECO stages
-or sign-off:
+sign-off and a top that is routed through its ECO and threshold-voltage
+stages but misses setup, so its full sign-off was not run:
 
 - `cbr_tile` (T18, built from an empty folder at 5553911): `SIGNOFF PASS`,
   28 checks, setup +24.2 ps at SS and hold +10.4 ps at FF, the same
   figures as T17.
-- `cbr_top` (P15, same build): routed with 0 detailed-route violations;
-  its final report reads -59.4 ps of setup at SS (175 endpoints, on the
-  `m_out_tready` and `rst_n` trunks) and -19.6 ps of hold at FF, 77 ps
-  worse in setup than P13's base. Its ECO, threshold-voltage stage and
-  sign-off have not run (record T18 and P15).
+- `cbr_top` (P15, same build; ECO and threshold-voltage stages at
+  7155c5f): 0 detailed-route violations; the flow's final report reads
+  -58.0 ps of setup at SS over 24 endpoints (from tile 0's `out_valid`
+  into a far merge entry-gate enable, and from the reset port's register
+  into a reset copy in the merge band), hold +9.4 ps at FF and 2 slew
+  violations (record T18 and P15). The ECO's head clock delays mended the
+  base's -59.4 ps from `m_out_tready` into the merge heads. A partial
+  sign-off run (`--only slack,clocks,electrical,sdc,constrained`) passes
+  clocks, sdc and constrained, reads the same functional setup, hold
+  +3.2 ps at FF and 2 pins over the slew limit, and the shift mode's
+  `scan_en` paths up to 3.6 ns late at SS (section "Open items").
+
+The picture above is P15 after its threshold-voltage stage.
 
 Release 1.1 (commit 1ff0ee1), on the RTL before the change,
 passed sign-off at both levels in `make signoff` on a clean clone: `SIGNOFF
@@ -253,7 +261,9 @@ time.
 The misses that three attempts did not close stand in `signoff/pending`
 under the project's own keys `flat_clock` and `tile_clock`, each with its
 best figure, cause and attempts. Sign-off reads those rows but judges no
-check by them; it has no row for any of its own checks.
+check by them. Two rows name sign-off's own items, the top's shift-mode
+setup from `scan_en` (below): with them, a run that fails nothing else
+reads `SIGNOFF OPEN`, which is not signed off.
 
 - The top's flat clock misses its limits: 610.1 ps insertion against 595
   ps, 140.0 ps spread at SS against 60, 103.7 ps at FF against 70, and the
@@ -282,19 +292,31 @@ check by them; it has no row for any of its own checks.
   only drivers that are over the limit, with no margin; a margin there
   was not tried.
 - Every top ECO routes all signal nets again (about 80 minutes on 12
-  threads), because incremental detailed routes stopped on DRT-1231. The
-  ECO's setup repair stretches long wires, so the logic from `rst_n` and
-  the handshake trunks are kept from the repairs (eb9f941).
+  threads, 121 minutes on 6 for P15), because incremental detailed routes
+  stopped on DRT-1231. The ECO's setup repair stretches long wires, so the
+  logic from `rst_n` and the stream handshake trunks are kept from the
+  repairs, except nets that feed only registers (eb9f941, fe847cc), and
+  the top's setup repair only sizes and swaps (7155c5f).
 - The ingest's `s_ids_tvalid` paths into capture clock-gate enables are
   met at sign-off, but the structural fix of review row R5 (a hold mux in
   front of the ingest registers, as on the merge) was not made.
 - From bfded18 on, the shift mode of both levels times `scan_en` against
-  the 2.0 ns port budget, and the top's flow repairs its hold. The tile
-  meets it (T18 sign-off, slack 30 of 30 items). The top's layout with
-  these constraints (P15) has not been through sign-off yet, so whether
-  the top meets it is not known.
-- P15's routed base reads -59.4 ps of setup at SS, 77 ps worse than
-  P13's, on paths from `m_out_tready` into the merge heads and from
-  `rst_n`, none of them through a strip buffer. The ECO keeps those
-  trunks from its repairs, so it may not recover them; its run did not
-  finish (record T18 and P15).
+  the 2.0 ns port budget of the interface's port table, and the top's flow
+  repairs its hold. The tile meets it (T18 sign-off, slack 30 of 30
+  items). The top misses it, by 2.617 ns at SS, 1.194 ns at TT and 0.508
+  ns at FF into the scan-enable pins (5.466 ns from the port to the worst
+  pin at SS), and by 3.580, 2.434 and 1.876 ns into `scan_out` (4.552 ns
+  at SS): `signoff run --only slack,clocks,electrical,sdc,constrained` on
+  P15 after its threshold-voltage stage. The top's flow drops setup from
+  `scan_en`, so its fan-out is a chain of about 40 buffers sized for slew
+  alone. Both items stand in `signoff/pending`. Timing `scan_en` in the
+  top's flow against the shift budget was not tried; it needs a new
+  placement of the top.
+- P15 misses setup at SS after its ECO: -58.0 ps over 24 endpoints on
+  single-cycle paths across most of the die (tile 0's `out_valid` into the
+  entry-gate enables of merge word 15, 650 um east; `u_reset/rst_n_port`
+  into a reset copy in the merge band). P15's base read -17.6 ps on the
+  first and had no miss on the second; the ECO's detailed route lays every
+  signal net out again. Not tried: the same clock delay for the far entry
+  gates that the ECO gives the far head gates, or a new placement run
+  (record T18 and P15).
