@@ -44,7 +44,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 10,
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
    "+test=frame512",

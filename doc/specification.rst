@@ -232,13 +232,13 @@ Top-level pipeline
        strips, and tags every row with its frame's parity and its position
    * - strip buffers
      - per stream two banks, each bank two ``fakeram7_64x256`` macros (lanes
-       0 to 3 and 4 to 7), 64 rows of 512 bits. Each bank is a FIFO, and a
-       128-entry record of the bank of every stored row keeps the row order,
-       so the two banks hold 128 rows together whatever the pattern of
-       reads and writes. A row is written to the bank that is not being
-       read, or to the emptier bank when nothing is read. A macro is never
-       read and written in the same cycle, so when the other bank is full
-       the read waits one cycle
+       0 to 3 and 4 to 7), 64 rows of 512 bits. The two banks form a ring of
+       128 slots, and consecutive rows go to alternate banks. A macro is
+       never read and written in the same cycle, so an incoming row whose
+       bank is being read waits one cycle in a deferred register and is
+       written in the next cycle, when the read is in the other bank. The
+       buffer takes one row and gives one row in every cycle in which both
+       are asked for, at every fill level
    * - distribution
      - reads one row of each buffer per row slot, registers it and sends each
        tile its two color values, its history lane and its ID lane

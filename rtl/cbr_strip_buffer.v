@@ -3,6 +3,7 @@
 module cbr_strip_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         write,
     input  wire [511:0] write_data,
     input  wire         s_tready,
@@ -12,96 +13,109 @@ module cbr_strip_buffer (
     output wire [511:0] row
 );
 
-    reg  [6:0]   bank0_rows;
-    reg  [6:0]   bank1_rows;
     reg  [7:0]   rows;
-    reg  [5:0]   bank0_write_address;
-    reg  [5:0]   bank1_write_address;
-    reg  [5:0]   bank0_read_address;
-    reg  [5:0]   bank1_read_address;
-    reg  [127:0] order;
-    reg  [6:0]   order_write;
-    reg  [6:0]   order_read;
-    reg          head_bank;
+    reg  [6:0]   write_slot;
+    reg  [6:0]   read_slot;
+    reg          deferred;
+    reg  [6:0]   deferred_slot;
+    reg  [511:0] deferred_data;
     reg          held;
     reg          held_bank;
 
-    wire want_read;
-    wire other_full;
-    wire write_bank;
     wire read_now;
+    wire read_bank;
+    wire write_bank;
+    wire deferred_bank;
+    wire defer;
+    wire direct;
+    wire bank0_deferred;
+    wire bank1_deferred;
+    wire bank0_direct;
+    wire bank1_direct;
     wire bank0_write;
     wire bank1_write;
     wire bank0_read;
     wire bank1_read;
+    wire [8:0] in_flight;
 
-    wire        bank0_enable;
-    wire        bank1_enable;
-    wire [5:0]  bank0_address;
-    wire [5:0]  bank1_address;
+    wire         bank0_enable;
+    wire         bank1_enable;
+    wire [5:0]   bank0_address;
+    wire [5:0]   bank1_address;
+    wire [511:0] bank0_data;
+    wire [511:0] bank1_data;
     wire [511:0] bank0_row;
     wire [511:0] bank1_row;
 
-    // Read whenever the output stage is free or being taken
-    assign want_read = (rows != 8'd0) & (~held | take);
+    // Slots and banks
+    // The buffer is a ring of 128 slots, and slot s lies in bank s[0] at
+    // address s[6:1]. Consecutive rows therefore alternate between the banks,
+    // and so do consecutive reads.
+    assign read_bank = read_slot[0];
+    assign write_bank = write_slot[0];
+    assign deferred_bank = deferred_slot[0];
 
-    // Pick the bank for the incoming row
-    // Each bank is a FIFO of its own, and order keeps the bank of every
-    // stored row, so the two banks together hold 128 rows whatever the
-    // pattern of reads and writes. A row goes to the bank that is not being
-    // read, or to the emptier bank when nothing is read. Only with the other
-    // bank full does it go to the bank being read, and the read then waits a
-    // cycle, because a macro is never read and written in one cycle.
-    assign other_full = head_bank ? bank0_rows[6] : bank1_rows[6];
-    assign write_bank = want_read ? (head_bank ^ ~other_full) : (bank1_rows < bank0_rows);
-    assign read_now = want_read & ~(write & (write_bank == head_bank));
+    // Read whenever a row is stored and the output stage is free or being
+    // taken. A write never holds a read back.
+    assign read_now = (rows != 8'd0) & (~held | take);
 
-    assign bank0_write = write & ~write_bank;
-    assign bank1_write = write & write_bank;
-    assign bank0_read = read_now & ~head_bank;
-    assign bank1_read = read_now & head_bank;
+    // Write the incoming row, or defer it by one cycle
+    // A macro is never read and written in one cycle, so a row whose bank is
+    // being read waits one cycle in the deferred register. The next read is
+    // of the other bank, so the deferred row is always written in the next
+    // cycle, beside the next incoming row, which lies in the other bank too.
+    // Rows therefore enter the macros in order, and every cycle can take
+    // one row and give one row.
+    assign defer = write & read_now & (write_bank == read_bank);
+    assign direct = write & ~defer;
 
-    // Count and address the rows of each bank
+    assign bank0_deferred = deferred & ~deferred_bank;
+    assign bank1_deferred = deferred & deferred_bank;
+    assign bank0_direct = direct & ~write_bank;
+    assign bank1_direct = direct & write_bank;
+    assign bank0_write = bank0_deferred | bank0_direct;
+    assign bank1_write = bank1_deferred | bank1_direct;
+    assign bank0_read = read_now & ~read_bank;
+    assign bank1_read = read_now & read_bank;
+
+    // Count the stored rows and move the slots
     always @(posedge clk) begin
         if (!rst_n) begin
-            bank0_rows <= 7'd0;
-            bank1_rows <= 7'd0;
             rows <= 8'd0;
-            bank0_write_address <= 6'd0;
-            bank1_write_address <= 6'd0;
-            bank0_read_address <= 6'd0;
-            bank1_read_address <= 6'd0;
-            order_write <= 7'd0;
-            order_read <= 7'd0;
+            write_slot <= 7'd0;
+            read_slot <= 7'd0;
+            deferred <= 1'b0;
         end else begin
-            bank0_rows <= bank0_rows + {6'd0, bank0_write} - {6'd0, bank0_read};
-            bank1_rows <= bank1_rows + {6'd0, bank1_write} - {6'd0, bank1_read};
-            rows <= rows + {7'd0, write} - {7'd0, read_now};
-            bank0_write_address <= bank0_write_address + {5'd0, bank0_write};
-            bank1_write_address <= bank1_write_address + {5'd0, bank1_write};
-            bank0_read_address <= bank0_read_address + {5'd0, bank0_read};
-            bank1_read_address <= bank1_read_address + {5'd0, bank1_read};
-            order_write <= order_write + {6'd0, write};
-            order_read <= order_read + {6'd0, read_now};
+            rows <= rows + {7'd0, bank0_write} + {7'd0, bank1_write} - {7'd0, read_now};
+            write_slot <= write_slot + {6'd0, write};
+            read_slot <= read_slot + {6'd0, read_now};
+            deferred <= defer;
         end
     end
 
-    // Record the bank of every row written
     always @(posedge clk) begin
-        if (write)
-            order[order_write] <= write_bank;
+        if (defer)
+            deferred_slot <= write_slot;
     end
 
-    // Keep the bank of the oldest stored row
-    // With one row stored, the row that follows it is the one being written.
-    always @(posedge clk) begin
-        if (!rst_n)
-            head_bank <= 1'b0;
-        else if (read_now & (rows != 8'd1))
-            head_bank <= order[order_read + 7'd1];
-        else if ((read_now | (rows == 8'd0)) & write)
-            head_bank <= write_bank;
-    end
+    // Keep the deferred row, one clock gate for each 32-bit word
+    genvar word;
+
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : words
+            wire deferred_clk;
+
+            cbr_clock_gate u_deferred_gate (
+                .clk         (clk),
+                .enable      (defer | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (deferred_clk)
+            );
+
+            always @(posedge deferred_clk)
+                deferred_data[32*word+31:32*word] <= write_data[32*word+31:32*word];
+        end
+    endgenerate
 
     // Track the row held at the SRAM outputs
     // The macro keeps rd_out until its next read, so the held row survives
@@ -117,21 +131,25 @@ module cbr_strip_buffer (
 
     always @(posedge clk) begin
         if (read_now)
-            held_bank <= head_bank;
+            held_bank <= read_bank;
     end
 
-    // Steer each bank to the writer or the reader
+    // Steer each bank to the deferred row, the incoming row or the reader
     assign bank0_enable = bank0_write | bank0_read;
     assign bank1_enable = bank1_write | bank1_read;
-    assign bank0_address = bank0_write ? bank0_write_address : bank0_read_address;
-    assign bank1_address = bank1_write ? bank1_write_address : bank1_read_address;
+    assign bank0_address = bank0_deferred ? deferred_slot[6:1] :
+                           bank0_direct   ? write_slot[6:1]    : read_slot[6:1];
+    assign bank1_address = bank1_deferred ? deferred_slot[6:1] :
+                           bank1_direct   ? write_slot[6:1]    : read_slot[6:1];
+    assign bank0_data = bank0_deferred ? deferred_data : write_data;
+    assign bank1_data = bank1_deferred ? deferred_data : write_data;
 
     cbr_sram_64x256 u_bank0_low (
         .clk        (clk),
         .enable     (bank0_enable),
         .write      (bank0_write),
         .address    (bank0_address),
-        .write_data (write_data[255:0]),
+        .write_data (bank0_data[255:0]),
         .read_data  (bank0_row[255:0])
     );
 
@@ -140,7 +158,7 @@ module cbr_strip_buffer (
         .enable     (bank0_enable),
         .write      (bank0_write),
         .address    (bank0_address),
-        .write_data (write_data[511:256]),
+        .write_data (bank0_data[511:256]),
         .read_data  (bank0_row[511:256])
     );
 
@@ -149,7 +167,7 @@ module cbr_strip_buffer (
         .enable     (bank1_enable),
         .write      (bank1_write),
         .address    (bank1_address),
-        .write_data (write_data[255:0]),
+        .write_data (bank1_data[255:0]),
         .read_data  (bank1_row[255:0])
     );
 
@@ -158,13 +176,18 @@ module cbr_strip_buffer (
         .enable     (bank1_enable),
         .write      (bank1_write),
         .address    (bank1_address),
-        .write_data (write_data[511:256]),
+        .write_data (bank1_data[511:256]),
         .read_data  (bank1_row[511:256])
     );
 
     assign row = held_bank ? bank1_row : bank0_row;
 
-    // Keep room for the row being written and the beat that may be accepted
-    assign space = ({1'b0, rows} + {8'd0, write} + {8'd0, s_tready}) < 9'd128;
+    // Keep room for the rows in flight
+    // Count the stored rows, the deferred row, the row being written and the
+    // beat that may be accepted in this cycle, less the row being read, so
+    // that a full buffer that is read in every cycle takes a row in every
+    // cycle too.
+    assign in_flight = {1'b0, rows} + {8'd0, deferred} + {8'd0, write} + {8'd0, s_tready};
+    assign space = (in_flight < 9'd128) | (read_now & (in_flight == 9'd128));
 
 endmodule

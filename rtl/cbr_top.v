@@ -170,6 +170,7 @@ module cbr_top (
     cbr_strip_buffer u_buffer_color (
         .clk        (clk),
         .rst_n      (rst_n_core[R_BUFFER + 0]),
+        .scan_en    (scan_en),
         .write      (color_write),
         .write_data (color_beat),
         .s_tready   (s_col_tready),
@@ -182,6 +183,7 @@ module cbr_top (
     cbr_strip_buffer u_buffer_history (
         .clk        (clk),
         .rst_n      (rst_n_core[R_BUFFER + 1]),
+        .scan_en    (scan_en),
         .write      (history_valid),
         .write_data (history_beat),
         .s_tready   (s_his_tready),
@@ -194,6 +196,7 @@ module cbr_top (
     cbr_strip_buffer u_buffer_ids (
         .clk        (clk),
         .rst_n      (rst_n_core[R_BUFFER + 2]),
+        .scan_en    (scan_en),
         .write      (ids_valid),
         .write_data (ids_beat),
         .s_tready   (s_ids_tready),

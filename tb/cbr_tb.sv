@@ -3,7 +3,7 @@
 
 module cbr_tb;
 
-  localparam int DEPTH = 8192;
+  localparam int DEPTH = 16384;
   localparam int LINE = 560;
   localparam int STREAMS = 3;
   localparam int RESET_CYCLES = 8;
@@ -25,6 +25,19 @@ module cbr_tb;
   localparam logic [31:0] BURST_CONFIG = 32'h00FF_0000;
   localparam int STALL_CYCLES = 1000;
   localparam int BURST_FRAME_CYCLES = 8192;
+
+  // Streams ahead in a long frame
+  localparam int AHEAD_ROWS = 124;
+  localparam int AHEAD_COMMON = 8;
+  localparam int AHEAD_SMALL_ROWS = 8;
+  localparam int AHEAD_LARGE_ROWS = 8192;
+  localparam logic [31:0] AHEAD_SMALL_CONFIG = 32'h0001_0000;
+  localparam logic [31:0] AHEAD_LARGE_CONFIG = 32'h01FF_0003;
+  localparam int PACE_FROM = 200;
+  localparam int PACE_BLOCK = 1000;
+  localparam int PACE_BLOCKS = (AHEAD_LARGE_ROWS - PACE_FROM) / PACE_BLOCK;
+  localparam int PACE_WINDOW = 16;
+  localparam int PACE_WINDOW_CYCLES = 17;
 
   // Beat line fields
   localparam int FLAG_LAST = 548;
@@ -422,6 +435,50 @@ module cbr_tb;
                      WATCHDOG_CYCLES, out_index, out_count, case_name));
   end
 
+  // Output pace of the long frame of the ahead cases
+  logic pace_on = 1'b0;
+  int unsigned pace_segment = 0;
+  int unsigned pace_blocks = 0;
+  int unsigned pace_slow = 0;
+  longint unsigned pace_start = 0;
+  longint unsigned pace_window_max = 0;
+  int unsigned pace_window_row = 0;
+  longint unsigned pace_cycles [PACE_WINDOW];
+
+  always @(posedge clk) begin
+    int unsigned row;
+    longint unsigned span;
+    if (pace_segment != segment) begin
+      pace_segment <= segment;
+      pace_blocks <= 0;
+      pace_slow <= 0;
+      pace_window_max <= 0;
+      pace_window_row <= 0;
+    end else if (pace_on && m_out_tvalid && m_out_tready && out_index >= AHEAD_SMALL_ROWS) begin
+      row = out_index - AHEAD_SMALL_ROWS;
+      pace_cycles[row % PACE_WINDOW] <= cycle;
+
+      // Time the 16 rows that end here
+      if (row >= PACE_FROM + PACE_WINDOW - 1) begin
+        span = cycle - pace_cycles[(row + 1) % PACE_WINDOW] + 1;
+        if (span > pace_window_max) begin
+          pace_window_max <= span;
+          pace_window_row <= row + 1 - PACE_WINDOW;
+        end
+      end
+
+      // Time each block of rows
+      if (row >= PACE_FROM && (row - PACE_FROM) % PACE_BLOCK == 0)
+        pace_start <= cycle;
+      if (row >= PACE_FROM && (row - PACE_FROM) % PACE_BLOCK == PACE_BLOCK - 1) begin
+        span = cycle - pace_start + 1;
+        $display("%s: rows %0d to %0d in %0d cycles", test, row + 1 - PACE_BLOCK, row, span);
+        pace_blocks <= pace_blocks + 1;
+        if (span != PACE_BLOCK) pace_slow <= pace_slow + 1;
+      end
+    end
+  end
+
   // Load one case from tests/cases
   task automatic load_case(input string name);
     string base;
@@ -715,6 +772,156 @@ module cbr_tb;
     repeat (DRAIN_CYCLES) @(negedge clk);
   endtask
 
+  // Load an ahead case and check its two frames
+  task automatic ahead_load(input int parity);
+    logic [LINE-1:0] small_config;
+    logic [LINE-1:0] large_config;
+    logic [31:0] parity_bit;
+
+    load_case(parity ? "ahead_odd" : "ahead_even");
+    small_config = col_mem[0];
+    large_config = col_mem[AHEAD_SMALL_ROWS + 1];
+    parity_bit = parity ? 32'h8000_0000 : 32'h0;
+    if (in_count[0] != AHEAD_SMALL_ROWS + AHEAD_LARGE_ROWS + 2 ||
+        in_count[1] != AHEAD_SMALL_ROWS + AHEAD_LARGE_ROWS ||
+        out_count != AHEAD_SMALL_ROWS + AHEAD_LARGE_ROWS ||
+        small_config[FLAG_USER] !== 1'b1 || large_config[FLAG_USER] !== 1'b1 ||
+        small_config[31:0] !== (AHEAD_SMALL_CONFIG | parity_bit) ||
+        large_config[31:0] !== (AHEAD_LARGE_CONFIG | parity_bit))
+      fail($sformatf("case %s is not a 32x8 and a 128x2048 frame of parity %0d", case_name,
+                     parity));
+  endtask
+
+  // Wait for the output of the case, or fail on a stall
+  task automatic ahead_drain(input string run);
+    int unsigned idle = 0;
+    int unsigned beats = out_index;
+    while (out_index < out_count) begin
+      @(negedge clk);
+      if (out_index != beats) begin
+        beats = out_index;
+        idle = 0;
+      end else if (++idle >= STALL_CYCLES) begin
+        fail($sformatf("deadlock: %s, no output for %0d cycles, %0d of %0d beats out", run,
+                       STALL_CYCLES, out_index, out_count));
+        return;
+      end
+    end
+    repeat (DRAIN_CYCLES) @(negedge clk);
+  endtask
+
+  int unsigned ahead_runs = 0;
+  int unsigned ahead_failures = 0;
+
+  // Run the long frame with one stream ahead alone, or with one stream
+  // held back for AHEAD_ROWS cycles while the other two go on
+  task automatic ahead_run(input int stream, input logic alone);
+    string run;
+    logic passed;
+    int unsigned idle;
+    logic stalled;
+    longint unsigned start;
+
+    run = alone ? $sformatf("%s ahead alone", stream_name(stream))
+                : $sformatf("%s held back", stream_name(stream));
+    $display("%s: case %s, %s", test, case_name, run);
+    segment = segment + 1;
+    direct_reset();
+
+    // Send the small frame and let it drain
+    direct_stop[0] = AHEAD_SMALL_ROWS + 1;
+    direct_stop[1] = AHEAD_SMALL_ROWS;
+    direct_stop[2] = AHEAD_SMALL_ROWS;
+    idle = 0;
+    while (out_index < AHEAD_SMALL_ROWS) begin
+      @(negedge clk);
+      if (++idle >= STALL_CYCLES)
+        fail($sformatf("deadlock: %s, small frame not out after %0d cycles", run, STALL_CYCLES));
+    end
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    if (m_out_tvalid || in_ready !== 3'b111)
+      fail($sformatf("%s: block not idle after the small frame", run));
+
+    // Start the long frame with the common rows
+    pace_on = 1'b1;
+    start = cycle;
+    direct_stop[0] = AHEAD_SMALL_ROWS + 2 + AHEAD_COMMON;
+    direct_stop[1] = AHEAD_SMALL_ROWS + AHEAD_COMMON;
+    direct_stop[2] = AHEAD_SMALL_ROWS + AHEAD_COMMON;
+    if (alone) begin
+      direct_wait(stalled);
+      if (!stalled) begin
+        direct_stop[stream] = direct_stop[stream] + AHEAD_ROWS;
+        direct_wait(stalled);
+      end
+      if (stalled)
+        fail($sformatf("deadlock: %s, stalled at %0d, %0d and %0d beats", run, direct_next[0],
+                       direct_next[1], direct_next[2]));
+    end else begin
+      // Drop tvalid for AHEAD_ROWS cycles after the last common row. The
+      // source drops it at the edge that takes that row and raises it at the
+      // edge after the stop moves, so the wait is one cycle shorter.
+      for (int s = 0; s < STREAMS; s++)
+        if (s != stream) direct_stop[s] = in_count[s];
+      idle = 0;
+      while (direct_next[stream] < direct_stop[stream]) begin
+        @(negedge clk);
+        if (++idle >= STALL_CYCLES)
+          fail($sformatf("deadlock: %s, common rows not taken", run));
+      end
+      repeat (AHEAD_ROWS - 1) @(negedge clk);
+    end
+    $display("%s: %s, %0d color, %0d history and %0d ID rows in before the rest", test, run,
+             direct_next[0] - AHEAD_SMALL_ROWS - 2, direct_next[1] - AHEAD_SMALL_ROWS,
+             direct_next[2] - AHEAD_SMALL_ROWS);
+
+    // Send the rest of the frame on every stream
+    for (int s = 0; s < STREAMS; s++) direct_stop[s] = in_count[s];
+    ahead_drain(run);
+    pace_on = 1'b0;
+    $display("%s: %s, frame out in %0d cycles, slowest 16 rows %0d to %0d in %0d cycles", test,
+             run, last_beat_cycle - start, pace_window_row, pace_window_row + PACE_WINDOW - 1,
+             pace_window_max);
+
+    passed = pace_blocks == PACE_BLOCKS && pace_slow == 0 &&
+             pace_window_max <= PACE_WINDOW_CYCLES;
+    ahead_runs++;
+    if (!passed) ahead_failures++;
+    if (pace_blocks != PACE_BLOCKS)
+      $display("%s: %s, %0d blocks of %0d rows timed, not %0d", test, run, pace_blocks,
+               PACE_BLOCK, PACE_BLOCKS);
+    if (pace_slow > 0)
+      $display("%s: %s, %0d of %0d blocks of %0d rows take more than %0d cycles", test, run,
+               pace_slow, pace_blocks, PACE_BLOCK, PACE_BLOCK);
+    if (pace_window_max > PACE_WINDOW_CYCLES)
+      $display("%s: %s, rows %0d to %0d take %0d cycles, more than %0d", test, run,
+               pace_window_row, pace_window_row + PACE_WINDOW - 1, pace_window_max,
+               PACE_WINDOW_CYCLES);
+  endtask
+
+  task automatic ahead();
+    check_output = 1'b1;
+    output_mode = OUTPUT_STEADY;
+
+    // Hold back each stream in the even case, history first
+    ahead_load(0);
+    for (int order = 1; order <= STREAMS && !failed; order++)
+      ahead_run(order % STREAMS, 1'b0);
+
+    // Run each stream ahead alone in the odd case
+    if (!failed) ahead_load(1);
+    for (int stream = 0; stream < STREAMS && !failed; stream++)
+      ahead_run(stream, 1'b1);
+
+    // Leave at once, because the run stops only at the end of this time step
+    if (failed) return;
+    $display("%s: %0d runs, %0d passed, %0d failed", test, ahead_runs,
+             ahead_runs - ahead_failures, ahead_failures);
+    if (ahead_failures > 0)
+      fail($sformatf("output misses one beat per cycle in %0d of %0d runs", ahead_failures,
+                     ahead_runs));
+  endtask
+
   // Sequencer
   initial begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -823,6 +1030,7 @@ module cbr_tb;
       "runahead": begin
         runahead();
         if (!failed) bursts();
+        if (!failed) ahead();
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -24,11 +24,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # Hold scan_en low, because the functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Drop setup at the functional period from scan_en in the flow, because
-    # scan_en only changes between shift and capture with the clock slow.
-    # Hold is kept, so that the flow repairs the hold that the shift mode
-    # checks at sign-off, where scan_en is timed at the shift period.
-    set_false_path -setup -from [get_ports scan_en]
+    # Time scan_en in the flow against the shift mode's budget
+    # The shift mode gives scan_en 3.0 ns from the port to a scan enable and
+    # 1.0 ns from the port to scan_out (40% of its 5.0 ns period at each
+    # port). Three functional periods less the 400 ps input delay leave the
+    # flow 2.27 ns to a scan enable, and two periods less both port delays
+    # leave 0.98 ns to scan_out, so the flow builds scan_en's fan-out to a
+    # tighter target than sign-off's. These multicycle paths stand only in
+    # the flow: sign-off holds scan_en at 0 in this mode and times every
+    # path from it without exception in the shift mode. Hold stays at the
+    # launch edge, so that the flow repairs the hold that the shift mode
+    # checks.
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
+    set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+    set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 # Port drivers and loads

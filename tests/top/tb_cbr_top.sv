@@ -239,9 +239,9 @@ module tb_cbr_top;
             $display("ERROR cycle %0d: tile pair without a slot two cycles before", cycle);
             errors = errors + 1;
         end
-        if (rst_n && ((dut.u_buffer_color.bank0_write && dut.u_buffer_color.bank0_rows == 7'd64) ||
-                      (dut.u_buffer_color.bank1_write && dut.u_buffer_color.bank1_rows == 7'd64))) begin
-            $display("ERROR cycle %0d: color row written into a full bank", cycle);
+        if (rst_n && dut.u_buffer_color.rows == 8'd128 &&
+            (dut.u_buffer_color.bank0_write || dut.u_buffer_color.bank1_write)) begin
+            $display("ERROR cycle %0d: color row written over an unread row", cycle);
             errors = errors + 1;
         end
         if (rst_n && ((dut.u_buffer_color.bank0_write && dut.u_buffer_color.bank0_read) ||
@@ -249,9 +249,9 @@ module tb_cbr_top;
             $display("ERROR cycle %0d: color bank read and written in one cycle", cycle);
             errors = errors + 1;
         end
-        if (rst_n && ((dut.u_buffer_history.bank0_write && dut.u_buffer_history.bank0_rows == 7'd64) ||
-                      (dut.u_buffer_history.bank1_write && dut.u_buffer_history.bank1_rows == 7'd64))) begin
-            $display("ERROR cycle %0d: history row written into a full bank", cycle);
+        if (rst_n && dut.u_buffer_history.rows == 8'd128 &&
+            (dut.u_buffer_history.bank0_write || dut.u_buffer_history.bank1_write)) begin
+            $display("ERROR cycle %0d: history row written over an unread row", cycle);
             errors = errors + 1;
         end
         if (rst_n && ((dut.u_buffer_history.bank0_write && dut.u_buffer_history.bank0_read) ||
@@ -259,9 +259,9 @@ module tb_cbr_top;
             $display("ERROR cycle %0d: history bank read and written in one cycle", cycle);
             errors = errors + 1;
         end
-        if (rst_n && ((dut.u_buffer_ids.bank0_write && dut.u_buffer_ids.bank0_rows == 7'd64) ||
-                      (dut.u_buffer_ids.bank1_write && dut.u_buffer_ids.bank1_rows == 7'd64))) begin
-            $display("ERROR cycle %0d: ID row written into a full bank", cycle);
+        if (rst_n && dut.u_buffer_ids.rows == 8'd128 &&
+            (dut.u_buffer_ids.bank0_write || dut.u_buffer_ids.bank1_write)) begin
+            $display("ERROR cycle %0d: ID row written over an unread row", cycle);
             errors = errors + 1;
         end
         if (rst_n && ((dut.u_buffer_ids.bank0_write && dut.u_buffer_ids.bank0_read) ||
