@@ -76,7 +76,7 @@ TILE_SAME_ABSTRACT = cmp -s $(TILE_PLAN_VIEWS)/cbr_tile.lef $(TILE_FINAL_VIEWS)/
 	{ echo "The tile's abstract in $(TILE_FINAL_VIEWS) differs from the one in $(TILE_PLAN_VIEWS) that the top was implemented on; redo the top on the final views."; exit 1; }
 
 # The top's own edit: split capture-gate enables, delay the clocks of the
-# merge's far head gates, keep hold buffers off the stream handshake trunks
+# merge's far head and entry gates, keep hold buffers off the stream handshake trunks
 TOP_ECO_EDIT := $(ECO_ROOT)/flow/top/eco_edit.tcl
 
 # The top repairs setup to 15 ps: sign-off's extraction read the worst port

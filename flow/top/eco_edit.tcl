@@ -1,6 +1,6 @@
 # Top ECO edit: split the capture-gate enables, delay the clocks of the
-# merge's far head gates, and keep the repairs off the logic from rst_n and
-# the stream handshake trunks
+# merge's far head and entry gates, and keep the repairs off the logic from
+# rst_n and the stream handshake trunks
 #
 # Sourced by eco.tcl after the base figures and before the repairs; it sets
 # ::eco_edits to the number of cells added.
@@ -73,6 +73,34 @@ proc centroid {iterms} {
         incr sy $y
     }
     return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# Put count BUFx4 ahead of a clock gate's clock pin, beside the gate
+proc delay_gate_clock {gate count prefix} {
+    global block microns
+    set clock_iterm [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set chain_nets {}
+    for {set index 0} {$index < $count} {incr index} {
+        set feed [$clock_iterm getNet]
+        set delay_name ${prefix}_$index
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $delay_name]
+        set delay_net [odb::dbNet_create $block ${delay_name}_net]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delay_net
+        $clock_iterm disconnect
+        $clock_iterm connect $delay_net
+        $delay setLocation [expr {$gate_x - round(2.0 * $microns)}] $gate_y
+        $delay setPlacementStatus PLACED
+        lappend chain_nets $delay_net
+        incr ::eco_edits
+    }
+    # Marked once the chain is whole, since no pin joins a dont_touch net
+    foreach delay_net $chain_nets {
+        $delay_net setDoNotTouch 1
+        lappend ::eco_dont_touch_nets $delay_net
+    }
 }
 
 # 1. Split the enables
@@ -212,34 +240,74 @@ foreach word [lsort -integer [dict keys $head_gates]] {
     if {$gate eq "NULL"} {
         error "eco_edit.tcl: no database instance for the head gate of word $word"
     }
-    set clock_iterm [$gate findITerm CLK]
-    lassign [$gate getLocation] gate_x gate_y
-    set chain_nets {}
-    for {set index 0} {$index < $count} {incr index} {
-        set feed [$clock_iterm getNet]
-        set delay_name head_clock_delay_${word}_$index
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $delay_name]
-        set delay_net [odb::dbNet_create $block ${delay_name}_net]
-        $delay_net setSigType CLOCK
-        [$delay findITerm A] connect $feed
-        [$delay findITerm Y] connect $delay_net
-        $clock_iterm disconnect
-        $clock_iterm connect $delay_net
-        $delay setLocation [expr {$gate_x - round(2.0 * $microns)}] $gate_y
-        $delay setPlacementStatus PLACED
-        lappend chain_nets $delay_net
-        incr ::eco_edits
-        incr head_buffers
-    }
-    # Marked once the chain is whole, since no pin joins a dont_touch net
-    foreach delay_net $chain_nets {
-        $delay_net setDoNotTouch 1
-        lappend ::eco_dont_touch_nets $delay_net
-    }
+    delay_gate_clock $gate $count head_clock_delay_$word
+    incr head_buffers $count
     puts [format "eco_edit.tcl: words\[%d\] heads at %.1f ps of setup, gate clock at %.1f ps (latest %.1f): %d delay buffers" \
               $word $slack $arrival $latest $count]
 }
 puts "eco_edit.tcl: $head_buffers head clock delay buffers"
+
+# 2b. Entry clock delays
+# beat, the OR of the valid flags of tiles 0 and 1 at the west end of the
+# merge band, enables the body entry gates of all 16 words. On P15 after its
+# ECO, words[15].entries[2], 650 um east, read -58.0 ps of setup at its
+# enable at SS through four BUFx12f (-17.6 ps on the base). Each entry gate
+# whose enable reads less than ECO_HEAD_SETUP_GOAL ps gets the same chain of
+# BUFx4 ahead of its clock pin, one for every ECO_HEAD_DELAY_STEP ps of the
+# shortfall, as far as the paths that its flops launch (into the heads)
+# keep the goal. Their capture of the incoming word loses the same time in
+# hold, which the hold repair below restores.
+set entry_gate_cells [dict create]
+set entry_clock_pins [dict create]
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    if {![regexp {^u_merge/words\[([0-9]+)\]\.entries\[([0-9]+)\]\.(.*)$} $name -> word entry rest]} {
+        continue
+    }
+    if {$rest eq "u_entry_gate/u_icg"} {
+        dict set entry_gate_cells "$word $entry" $cell
+    } elseif {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+        dict lappend entry_clock_pins "$word $entry" [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+}
+if {[dict size $entry_gate_cells] != 80 || [dict size $entry_clock_pins] != 80} {
+    error "eco_edit.tcl: [dict size $entry_gate_cells] entry gates and [dict size $entry_clock_pins] entries of flops found, 80 expected"
+}
+set entry_buffers 0
+foreach key [lsort -dictionary [dict keys $entry_gate_cells]] {
+    lassign $key word entry
+    set cell [dict get $entry_gate_cells $key]
+    set enable [get_pins -of_objects $cell -filter "name == ENA"]
+    set path [lindex [find_timing_paths -to $enable -path_delay max -scenes $setup_corner] 0]
+    if {$path eq ""} {
+        error "eco_edit.tcl: no setup path into [get_full_name $cell]/ENA"
+    }
+    set slack [get_property $path slack]
+    set need [expr {$head_goal - $slack}]
+    if {$need <= 0} {
+        continue
+    }
+
+    # Leave the goal on the paths from the entry's flops
+    set clock_pins [dict get $entry_clock_pins $key]
+    set launched [lindex [find_timing_paths -from $clock_pins -path_delay max -scenes $setup_corner] 0]
+    set room [expr {$launched eq "" ? 1e9 : [get_property $launched slack] - $head_goal}]
+    set count [expr {min(int(ceil($need / $head_step)), int(floor($room / $head_step)))}]
+    if {$count <= 0} {
+        puts [format "eco_edit.tcl: words\[%s\].entries\[%s\] enable at %.1f ps of setup, no room (%.1f ps) on its flops' paths" \
+                  $word $entry $slack $room]
+        continue
+    }
+    set gate [$block findInst "u_merge/words\\\[$word\\\].entries\\\[$entry\\\].u_entry_gate/u_icg"]
+    if {$gate eq "NULL"} {
+        error "eco_edit.tcl: no database instance for [get_full_name $cell]"
+    }
+    delay_gate_clock $gate $count entry_clock_delay_${word}_$entry
+    incr entry_buffers $count
+    puts [format "eco_edit.tcl: words\[%s\].entries\[%s\] enable at %.1f ps of setup, %.1f ps of room: %d delay buffers" \
+              $word $entry $slack $room $count]
+}
+puts "eco_edit.tcl: $entry_buffers entry clock delay buffers"
 
 log_cmd global_route -end_incremental
 
