@@ -75,7 +75,7 @@ proc centroid {iterms} {
     return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
-# Put count BUFx4 ahead of a clock gate's clock pin, beside the gate
+# Put count BUFx4 ahead of a cell's clock pin, beside the cell
 proc delay_gate_clock {gate count prefix} {
     global block microns
     set clock_iterm [$gate findITerm CLK]
@@ -308,6 +308,74 @@ foreach key [lsort -dictionary [dict keys $entry_gate_cells]] {
               $word $entry $slack $room $count]
 }
 puts "eco_edit.tcl: $entry_buffers entry clock delay buffers"
+
+# 2c. Register clock delays
+# The merge band's ungated registers clock ahead of the rest: on P16 after
+# its tree, u_merge/m_out_tvalid and the FIFO pointers at 754 to 760 ps and
+# the reset copies in the south at 750 ps, against 812 ps for
+# u_reset/rst_n_port and 785 ps for the merge's gated flops (placement
+# estimates at SS). Paths into them from the north (rst_n into
+# m_out_tvalid, u_reset/rst_n_port into regions[28].u_copy, -49.7 ps on
+# P15 after its ECO) lose that time. Each register that still reads less
+# than ECO_HEAD_SETUP_GOAL ps at its D pin gets the same chain ahead of its
+# clock pin, one BUFx4 for every ECO_HEAD_DELAY_STEP ps of the shortfall,
+# as far as the paths that it launches keep the goal and its clock stays
+# within ECO_HEAD_CLOCK_SPAN ps after the mean of the top's registers,
+# which sign-off's port window counts from.
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+if {[llength $register_arrivals] == 0} {
+    error "eco_edit.tcl: no register clock pins found"
+}
+set register_sum 0.0
+foreach arrival $register_arrivals {
+    set register_sum [expr {$register_sum + $arrival}]
+}
+set register_mean [expr {$register_sum / [llength $register_arrivals]}]
+set register_buffers 0
+set register_delayed 0
+set short_registers [dict create]
+foreach path [find_timing_paths -path_delay max -scenes $setup_corner -slack_max $head_goal \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[catch {get_cells -of_objects $endpoint} cell] || [llength $cell] != 1} {
+        continue
+    }
+    if {[get_property $endpoint name] ne "D" || ![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} {
+        continue
+    }
+    dict set short_registers [get_full_name $cell] [list $cell [get_property $path slack]]
+}
+dict for {name entry} $short_registers {
+    lassign $entry cell slack
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set need [expr {$head_goal - $slack}]
+    set launched [lindex [find_timing_paths -from $clock_pin -path_delay max -scenes $setup_corner] 0]
+    set room [expr {$launched eq "" ? 1e9 : [get_property $launched slack] - $head_goal}]
+    set span [expr {$register_mean + $head_span - $arrival}]
+    set count [expr {min(int(ceil($need / $head_step)), int(floor($room / $head_step)),
+                         int(floor(($span + $head_step / 3.0) / $head_step)))}]
+    if {$count <= 0} {
+        puts [format "eco_edit.tcl: %s at %.1f ps of setup, clock at %.1f ps (mean %.1f), %.1f ps of room: left as it is" \
+                  $name $slack $arrival $register_mean $room]
+        continue
+    }
+    set register [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$register eq "NULL"} {
+        error "eco_edit.tcl: no database instance for $name"
+    }
+    delay_gate_clock $register $count register_clock_delay_$register_delayed
+    incr register_delayed
+    incr register_buffers $count
+    puts [format "eco_edit.tcl: %s at %.1f ps of setup, clock at %.1f ps (mean %.1f), %.1f ps of room: %d delay buffers" \
+              $name $slack $arrival $register_mean $room $count]
+}
+puts "eco_edit.tcl: $register_buffers register clock delay buffers on $register_delayed registers"
 
 log_cmd global_route -end_incremental
 

@@ -148,9 +148,9 @@ met in release 1.1), and the items below.
 
 ## RTL changes after freeze
 
-The RTL was frozen at commit eb40037. Five changes followed, each for a
+The RTL was frozen at commit eb40037. Six changes followed, each for a
 sign-off result, a review case or a bench failure (the first three in
-9f1d323, the fifth in 3bc507b):
+9f1d323, the fifth in 3bc507b, the sixth in fe74b38):
 
 | Change | Reason |
 |---|---|
@@ -159,6 +159,7 @@ sign-off result, a review case or a bench failure (the first three in
 | Color bits 31:30 are dropped at the tile's boundary and `m_out_tdata` bits 31:30 of each word are driven with 0 at the top | no register may hold a constant; the interface already gives these bits as 0 |
 | `m_out_tready` selects a hold mux in front of the output register and `m_out_tlast` instead of driving clock-gate enables; the merge's body entries are written at every beat (review row R5) | sign-off setup, -94.3 ps at SS from `m_out_tready` into the merge's entry gate enables, whose clock leads the port registers by 140 ps (P9) |
 | Each strip buffer keeps its two banks as FIFOs of their own with a 128-entry record of the bank of every stored row, in place of the ping-pong swap | a stream running alone stopped at 66 rows instead of 128 plus the input register, and a source of 128-row bursts on one stream at a time deadlocked (bench `runahead` and `bursts`, which fail on the RTL before it) |
+| Each strip buffer is a ring of 128 slots whose consecutive rows alternate between the two banks; an incoming row whose bank is being read waits one cycle in a deferred register, and `tready` counts the row being read | with one stream more than a bank ahead, a read and a write met in one bank and the output fell to about 27 cycles per 16 rows (bench `runahead`, whose long frames with a stream 124 rows ahead fail on the RTL before it) |
 
 After the fourth, the bench (11 runs, with a check that `m_out_tdata`
 holds while `m_out_tvalid` is 0, which fails on the RTL before it),
