@@ -282,9 +282,9 @@ the tiles and the test enables of the clock gates) against the same 2.0 ns
 budget as every other port, for shift and capture cycles alike. The
 functional mode holds ``scan_en`` at 0 and times nothing from it, so change
 ``scan_en`` only at the shift period, within 2.0 ns of the clock edge. The
-top's layout of the current RTL (run P15) does not meet this budget from
-``scan_en``: at SS its scan-enable fan-out settles up to 5.47 ns after the
-port, 2.62 ns too late, while the tile meets it (README, "Open items").
+tile meets this budget, and the top's routed base of the current RTL (run
+P16) meets it at SS with 1.75 ns to spare into the scan enables and 0.17
+ns into ``scan_out``.
 
 Power
 -----
@@ -381,9 +381,9 @@ Open items
 ----------
 
 The figures in these notes are release 1.1's. The current RTL, whose
-strip buffers hold 128 rows ahead and whose shift mode times ``scan_en``,
-has a tile that passes sign-off (T18) and a routed top (P15) that has not
-been through its ECO stages or sign-off. Release 1.1 (commit 1ff0ee1)
+strip buffers take and give a row in every cycle and whose shift mode
+times ``scan_en``, has a tile that passes sign-off (T18) and a routed top
+(P16) whose ECO stages and sign-off have not been run to the end. Release 1.1 (commit 1ff0ee1)
 passes sign-off at both levels: ``make signoff`` gave ``SIGNOFF PASS`` for the top (P14) and the
 tile (T17), and ``signoff run --release`` passed on the same databases.
 ``signoff/pending`` holds no row for a sign-off check. Release 1.1 differs from release 1.0

@@ -1,0 +1,186 @@
+P16: strip buffers at one row per cycle, and scan_en timed in the top's flow
+===========================================================================
+
+P15's strip buffers held 128 rows ahead, but once a stream led by more than
+one bank, a read and a write often met in one bank and the whole pipeline
+stopped for that cycle. With the color stream 124 rows ahead of the others
+the output fell to about 27 cycles for 16 rows, against the specification's
+17 at most. P15 also missed the shift mode's ``scan_en`` budget by 2.6 ns,
+because the top's flow dropped setup from ``scan_en``. P16 is the new
+layout of the top for both; the tile's RTL and flow did not change, so
+T18's views stand.
+
+Cause and fix
+-------------
+
+The FIFO-per-bank buffer of 3bc507b wrote each row into the bank that was
+not being read, unless that bank was full. With more than 64 rows stored it
+often was, and the row then went into the bank being read, whose read
+waited a cycle. Each such write also placed the following rows in the same
+bank, so the meetings grew more frequent as the frame went on.
+
+In fe74b38 the two banks form a ring of 128 slots, slot s in bank s[0] at
+address s[6:1], so consecutive rows alternate between the banks and so do
+consecutive reads. A read is never held back. An incoming row whose bank is
+being read waits one cycle in a deferred register (512 flip-flops behind 16
+word clock gates) and is written in the next cycle, when the read is in
+the other bank and the next incoming row lies in the other bank too, so
+rows still enter the macros in order. ``tready`` counts the stored rows,
+the deferred row, the row being written and the beat that may be accepted,
+less the row being read, so a full buffer that is read in every cycle
+takes a row in every cycle as well. Without reads the count is the one of
+3bc507b, and a lone stream still transfers exactly 129 rows.
+
+The top's flow now gives ``scan_en`` multicycle targets in place of the
+false path: three functional periods to a scan enable (2.27 ns after the
+400 ps input delay, against 3.0 ns in the shift mode) and two to
+``scan_out`` (0.98 ns from port to port, against 1.0 ns). Sign-off holds
+``scan_en`` at 0 in the functional mode and times every path from it in
+the shift mode, so the exception exists in the flow only.
+
+Checks on the RTL
+-----------------
+
+The bench's ``runahead`` run now ends with six 128x2048 frames after a
+drained 32x8 frame: with parity 0, history, IDs and then color held back
+for 124 cycles after their row 7, and with parity 1, color, history and
+then IDs sent 124 rows ahead alone after 8 common rows. Each block of 1,000
+output rows from row 200 on must take exactly 1,000 cycles, and no 16 rows
+more than 17. On the buffer of 3bc507b::
+
+    runahead: rows 200 to 1199 in 1048 cycles
+    runahead: rows 1200 to 2199 in 1048 cycles
+    runahead: rows 2200 to 3199 in 1601 cycles
+    BENCH FAIL ... output misses one beat per cycle in 1 of 6 runs
+
+(color ahead alone, then 1,705, 1,726, 1,738 and 1,711 cycles; slowest
+window 44 cycles for 16 rows at row 2211). The five other runs pass there
+too, so the bench does not reproduce a slow frame with history held back
+for 124 cycles. On fe74b38 all six runs take 1,000 cycles for every 1,000
+rows, and the slowest window is 16 cycles.
+
+.. list-table:: RTL checks on the new strip buffer
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``tests/run_bench.sh``
+     - 12 of 12 runs pass, 16.00 cycles per 16 rows; ``runahead`` 7.5 s
+   * - sign-off lock, design, bench, mutants, coverage (``make function``
+       and ``make coverage`` in a copy of the tree)
+     - pass: bench 15 of 15 items, mutants 30 of 30 and 17 of 20 in
+       control (1,137 s), coverage 471 of 471 and 198 of 198; no strip
+       buffer mutant survives; survivors 92, 98 and 110
+   * - ``make mutant-92-proof``, ``mutant-99-proof``, ``mutant-109-proof``
+     - pass; the draw's 110 is the mutant that ``mutant-109-proof`` proves
+       (``rtl/cbr_tile_sched.v`` line 146), renumbered by the new RTL
+   * - ``make frame-time``
+     - 230.42 us, as before
+   * - ``make reset-x``, ``reset-random``, ``reset-random-broken``,
+       ``top-smoke``
+     - pass; the smoke test's full-bank check now fails on a write into
+       the macros with 128 rows stored
+   * - ``.ci/run`` with an empty HOME on a clean clone of fe74b38
+     - rc 0, 27 minutes
+
+Top (P16)
+---------
+
+``make top-final TOP_CORES=12`` at fe74b38. The netlist has 31,646
+instances (P15: 26,051), 677 um2 more area, for the deferred registers and
+the write-data multiplexers. Global placement took 2,492 s, under the load
+of the checks above. At placement::
+
+    Setup (slow): worst -68.5 ps, total negative -6955.5 ps over 272 endpoints
+    Hold (fast): worst -4.2 ps, total negative -831.7 ps over 526 endpoints
+    vt_util: SLVT 3623 of 35599 cells, 10.2% (limit 35.0%)
+    vt_util: utilization 53.2% of 260335.2 um2 (limit 65.0%)
+
+(P15: -48.7 ps over 97 endpoints.) The worst paths are P15's: ``rst_n``
+into ``u_merge/m_out_tvalid`` and ``m_out_tready`` into the merge heads.
+No ``scan_en`` path is among them. The tree stage trimmed its branches to
+within 1.3 ps and found fewer SRAM inputs under hold than P15 (391 against
+852, worst -9.4 ps); its repair added 6,566 cells and ended at -78.2 ps on
+``u_merge/m_out_tvalid``::
+
+    cts.tcl: branch arrivals at FF tiles 389.0 merge 374.4 row 386.8 distribution 374.6 upper 380.9 north 389.7
+    cts.tcl: SRAM inputs before repair: 3168 timed, 391 under hold, worst hold slack -9.4 ps
+    cts.tcl: timing repair added 6566 cells
+
+A session on the tree stage's database (placement estimates, SS) showed
+why the merge band's ungated registers miss: ``u_merge/m_out_tvalid`` and
+the FIFO pointers clock at 754 to 760 ps and the reset copies in the south
+at about 750 ps, against 812 ps for ``u_reset/rst_n_port`` and 785 ps for
+the merge's gated flops. The same pattern is behind P15's miss from
+``u_reset/rst_n_port`` into ``regions[28].u_copy``: in P15's ECO database
+the copy's clock arrives at 445 ps (early derate) against 590 ps for the
+port register, and a BUFx2 (``wire29421``) drives 50 fF at 330 ps of slew
+on the way.
+
+Global routing ended with no overflow (7.4% of the resources used), and
+its repair left -74.6 ps at ``u_merge/words[15].entries[3]``'s enable.
+Detailed routing took 56 minutes on 12 threads (P15: 78) and ended with 0
+violations. The final report, on extracted parasitics::
+
+    tns max -940.84
+    wns max -27.91
+    max slew violation count 401
+    setup violation count 89
+    hold violation count 10
+
+(P15's base: -59.4 ps, TNS -3208.7 ps.) The worst path runs from
+``m_out_tready`` into ``u_merge/write_pointer[2]``, whose clock arrives at
+539 ps against a mean of 574 ps for the top's registers. ``make
+top-final`` took 2 hours 50 minutes in all.
+
+Partial sign-off of P16's base
+------------------------------
+
+``signoff run`` with ``--only slack,clocks,electrical,sdc,constrained``
+and ``-j 3``, on a copy of ``signoff/cbr_top.toml`` whose ``[files]`` name
+the base's ``6_final.odb`` and GDS (outside the repository), ran 1,213 s
+beside the ECO::
+
+    pass output_setup/shift/SS 0.16574 ns (at least 0), scan_en to scan_out[14]
+    pass setup/shift/SS 1.7484 ns (at least 0), scan_en to u_distribution/lanes[5].tiles[0].u_load_gate/u_icg_clone_1/SE
+    fail setup/func/SS: -0.018424 ns (at least 0), m_out_tready to u_merge/write_pointer[2]$_SDFFE_PN0P_/D; 57 of 23051 endpoints miss, by 0.3859 ns in all
+    fail hold/func/FF: -0.018791 ns (at least 0), u_merge/words[3].head[28]$_DFFE_PN_/QN to u_tile_3_scan_lockup/D; 2 of 23051 endpoints miss, by 0.0353 ns in all
+    fail slew/func/SS: 401 pins over; worst u_buffer_ids/_4325_/A2 0.4433 ns (at most 0.32), u_buffer_ids/_4324_/B 0.4433 ns (at most 0.32)
+    PASS  clocks       10 of 10 items passed, 1212 s
+    PASS  sdc          20 of 20 items passed, 1213 s
+    figures: period_ns=0.88889 setup_slack_ns=-0.018424 hold_slack_ns=-0.018791 timed_endpoints=55675
+
+The shift mode now meets the ``scan_en`` budget at every corner:
+
+.. list-table:: Shift-mode setup from scan_en (ns)
+   :header-rows: 1
+
+   * - Paths
+     - P15 after its Vt stage, SS / TT / FF
+     - P16 base, SS / TT / FF
+   * - into the scan enables
+     - -2.617 / -1.194 / -0.508
+     - +1.748 / +2.035 / +2.201
+   * - into ``scan_out``
+     - -3.580 / -2.434 / -1.876
+     - +0.166 / +0.350 / +0.459
+
+Functional setup reads +89.9 ps at TT and +140.0 ps at FF. Port registers
+lie within 35.8 ps of the mean at SS (limit 44.4 ps), the clock slew is
+35.9 ps at TT, and 55,675 endpoints are timed. The base's misses (setup,
+hold at two scan and lockup endpoints, slew at 401 pins, the worst at two
+gates inside the ID stream's strip buffer) are the ECO stage's to repair;
+the full sign-off needs the threshold-voltage stage's database.
+
+ECO edit
+--------
+
+Two sections were added to the top's ECO edit for the misses of P15's ECO
+(b24330b, a435d3c). Entry gates whose enables read under the setup goal get
+the head gates' chain of BUFx4 ahead of their clock pins, as far as the
+paths from their flops keep the goal. Registers that still read under the
+goal at D get the same chain, as far as the paths they launch keep the goal
+and their clock stays within 20 ps after the mean register clock. A session
+on P15's ECO database (new nets unextracted) put 58 buffers on 41 entry
+gates and 12 on 6 registers (3 on each of the reset copies 26 to 28), and
+left the worst setup at -1.3 ps with the head section left out.
