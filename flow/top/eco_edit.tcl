@@ -249,14 +249,18 @@ puts "eco_edit.tcl: $head_buffers head clock delay buffers"
 
 # 2b. Entry clock delays
 # beat, the OR of the valid flags of tiles 0 and 1 at the west end of the
-# merge band, enables the body entry gates of all 16 words. On P15 after its
-# ECO, words[15].entries[2], 650 um east, read -58.0 ps of setup at its
-# enable at SS through four BUFx12f (-17.6 ps on the base). Each entry gate
-# whose enable reads less than ECO_HEAD_SETUP_GOAL ps gets the same chain of
-# BUFx4 ahead of its clock pin, one for every ECO_HEAD_DELAY_STEP ps of the
-# shortfall, as far as the paths that its flops launch (into the heads)
-# keep the goal. Their capture of the incoming word loses the same time in
-# hold, which the hold repair below restores.
+# merge band, enables the body entry gates of all 16 words. The ECO's full
+# detailed route lays these cross-die paths out again and they come out 40
+# to 45 ps slower: P15's words[15].entries[2] went from -17.6 ps on the base
+# to -58.0 ps, and P16's words[15].entries[1] from at least +15 ps to
+# -29.7 ps, with 23 of P16's 24 misses after its ECO on entry gates of words
+# 10 to 15. Each entry gate whose enable reads less than
+# ECO_ENTRY_SETUP_GOAL ps (60 unless given) on the base gets the same chain
+# of BUFx4 ahead of its clock pin, one for every ECO_HEAD_DELAY_STEP ps of
+# the shortfall, as far as the paths that its flops launch (into the heads)
+# keep ECO_HEAD_SETUP_GOAL. Their capture of the incoming word loses the same
+# time in hold, which the hold repair below restores.
+set entry_goal [expr {[env_var_exists_and_non_empty ECO_ENTRY_SETUP_GOAL] ? $::env(ECO_ENTRY_SETUP_GOAL) : 60.0}]
 set entry_gate_cells [dict create]
 set entry_clock_pins [dict create]
 foreach cell [get_cells -hierarchical *] {
@@ -283,7 +287,7 @@ foreach key [lsort -dictionary [dict keys $entry_gate_cells]] {
         error "eco_edit.tcl: no setup path into [get_full_name $cell]/ENA"
     }
     set slack [get_property $path slack]
-    set need [expr {$head_goal - $slack}]
+    set need [expr {$entry_goal - $slack}]
     if {$need <= 0} {
         continue
     }
