@@ -172,8 +172,8 @@ hold at two scan and lockup endpoints, slew at 401 pins, the worst at two
 gates inside the ID stream's strip buffer) are the ECO stage's to repair;
 the full sign-off needs the threshold-voltage stage's database.
 
-ECO edit
---------
+ECO
+---
 
 Two sections were added to the top's ECO edit for the misses of P15's ECO
 (b24330b, a435d3c). Entry gates whose enables read under the setup goal get
@@ -184,3 +184,102 @@ and their clock stays within 20 ps after the mean register clock. A session
 on P15's ECO database (new nets unextracted) put 58 buffers on 41 entry
 gates and 12 on 6 registers (3 on each of the reset copies 26 to 28), and
 left the worst setup at -1.3 ps with the head section left out.
+
+``make top-eco TOP_CORES=12`` at a435d3c ran 4,411 s, about 51 minutes of
+it in the detailed route, which ended with 0 violations. The edit placed
+11 head delay buffers, 4 entry delay buffers (``words[14]`` and
+``words[15]``, ``entries[4]``, at -12.6 and -16.0 ps) and 19 register delay
+buffers on the merge's pointers, counts, ``m_out_tvalid`` and
+``m_out_tlast``::
+
+    eco_edit.tcl: u_merge/write_pointer[2]$_SDFFE_PN0P_ at -29.1 ps of setup, clock at 539.0 ps (mean 574.2), 204.1 ps of room: 2 delay buffers
+    eco_edit.tcl: u_merge/m_out_tvalid$_DFF_P_ at -15.8 ps of setup, clock at 535.9 ps (mean 574.2), 133.7 ps of room: 2 delay buffers
+
+The setup repair, sizing only, then read +4.2 ps on its estimates; the
+slew repair put 249 buffers on 466 nets and the hold repair 496 hold
+buffers (5,715 cells added and 658 resized, by the ECO's own count)::
+
+    eco: figure                         before      after
+    eco: setup WNS slow (ps)             -27.9      -29.8
+    eco: setup TNS slow (ps)            -940.5     -433.1
+    eco: hold WNS slow (ps)               -7.5       28.2
+    eco: hold WNS fast (ps)              -18.8        5.0
+    eco: slew violations                   410          2
+
+The misses from ``m_out_tready`` and ``rst_n`` into the merge band's
+ungated registers are gone. 23 of the 24 endpoints under setup are entry
+gates of words 10 to 15, the worst ``words[15].entries[1]`` at -29.7 ps,
+and the last is ``u_control/in_flight[0]`` at -2.3 ps, all from
+``u_tile_0/out_valid``. On the base only the two gates above read under
+15 ps, so the full detailed route made these cross-die paths at least 45
+ps slower, as it made P15's ``words[15].entries[2]`` 40 ps slower (-17.6
+to -58.0 ps). 8b6c39b therefore delays the entry gates up to a goal of 60
+ps on the base (``ECO_ENTRY_SETUP_GOAL``); that ECO has not been run. The
+two slew violations are ``wire29406/Y`` (333.9 ps) and
+``u_distribution/_3359_/Y`` (327.5 ps) against 320 ps.
+
+Threshold-voltage stage and checks
+----------------------------------
+
+``make top-vt TOP_CORES=12`` (52 s for its swaps) swapped two drivers for
+slew and one cell for hold, and swapped no clock buffer for the port
+window::
+
+    vt_eco: port registers after, worst 29.4 ps from the mean (u_merge/read_pointer[0]$_SDFFE_PN0P_/CLK at slow), 0 clock buffers swapped
+    vt_eco: after, setup -29.8 ps at slow, hold 28.2 ps at slow, hold 6.1 ps at fast, 0 slew and 0 capacitance violations
+
+The register delays of the ECO edit moved the port registers closer to the
+mean (P15: 47.9 ps before its Vt stage). On the stage's database,
+``signoff run signoff/cbr_top.toml -j 8 --only
+slack,clocks,electrical,sdc,constrained --out build/signoff_partial_top``
+read::
+
+    PASS  electrical   13 of 13 items passed, 143 s
+    FAIL  slack        33 of 36 items passed, 143 s
+            fail setup/func/SS: -0.02976 ns (at least 0), u_tile_0/out_valid to u_merge/words[15].entries[1].u_entry_gate/u_icg/ENA; 24 of 23051 endpoints miss, by 0.4331 ns in all
+            fail hold/func/FF: -0.001165 ns (at least 0), scan_in[7] to u_distribution/lanes[0].tiles[0].ids_word[2]$_DFF_P_/SI; 1 of 23051 endpoints miss, by 0.001165 ns in all
+            fail hold/shift/FF: -0.001165 ns (at least 0), scan_in[7] to u_distribution/lanes[0].tiles[0].ids_word[2]$_DFF_P_/SI; 1 of 31638 endpoints miss, by 0.001165 ns in all
+    PASS  constrained  19 of 19 items passed, 686 s
+    PASS  sdc          20 of 20 items passed, 688 s
+    figures: period_ns=0.88889 setup_slack_ns=-0.02976 hold_slack_ns=-0.001165 timed_endpoints=55675
+
+(clocks passed 10 of 10 items). The shift mode's ``scan_en`` paths keep
+their margin: +1.712, +2.012 and +2.183 ns into the scan enables and
++0.150, +0.343 and +0.457 ns into ``scan_out`` at SS, TT and FF.
+Functional setup reads +104.2 ps at TT and +147.9 ps at FF, hold +20.4 ps
+at SS and +8.2 ps at TT. Port registers lie within 29.4 ps of the mean at
+SS (limit 44.4 ps) and the clock slew is 35.9 ps at TT. Sign-off reads the
+flow's functional setup to 0.1 ps, but 7.3 ps less hold at FF than the
+flow's +6.1 ps at the port path from ``scan_in[7]``.
+
+.. list-table:: P15 and P16 after their threshold-voltage stages (sign-off, partial)
+   :header-rows: 1
+
+   * - Figure
+     - P15
+     - P16
+   * - functional setup at SS
+     - -58.0 ps, 24 endpoints
+     - -29.8 ps, 24 endpoints
+   * - hold at FF
+     - +3.2 ps
+     - -1.2 ps, 1 endpoint
+   * - ``scan_en`` into scan enables at SS
+     - -2.617 ns
+     - +1.712 ns
+   * - ``scan_en`` into ``scan_out`` at SS
+     - -3.580 ns
+     - +0.150 ns
+   * - pins over the slew limit
+     - 2
+     - 0
+
+``make top-vt-util`` passed (8.7% SLVT of 49,666 cells, 53.7%
+utilization), and ``make scan-sim`` passed every chain of both levels.
+
+Not run: the full sign-off of the top, ``--record`` and ``--release``,
+``make flat-clock`` (whose pending rows keep P14's figures), the hand-off
+views, and the ECO of 8b6c39b with the entry gates' 60 ps goal. The tile's
+RTL, constraints and views did not change, and its T18 sign-off was not
+run again.
+

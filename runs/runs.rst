@@ -371,3 +371,14 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - 0 (ECO's detailed route)
      - 26,183 synthesized; 13.1% SLVT of 30,448 cells at placement; the ECO's head clock delays mend m_out_tready into the heads, and tile 0's out_valid into a far merge entry gate misses instead
      - t18_p15_strip_buffer
+   * - P16
+     - top
+     - fe74b38 (strip buffer that alternates banks, scan_en multicycle targets in the flow); ECO at a435d3c, threshold-voltage stage after it
+     - threshold-voltage stage (base: -27.9 ps, TNS -940.8)
+     - -29.8 (after the ECO and Vt stage)
+     - -433.1
+     - +6.1 (FF)
+     - 0
+     - 0 (ECO's detailed route)
+     - 31,646 instances at the floorplan; 10.2% SLVT of 35,599 cells at placement; the base meets the shift mode's scan_en budget in sign-off (+1.748 ns at SS), and 23 far merge entry gates miss after the ECO
+     - p16_strip_rate

@@ -14,27 +14,31 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: not signed off.** The current RTL (strip buffers that hold 128
-rows ahead, and `scan_en` timed in the shift mode) has a tile that passes
-sign-off and a top that is routed through its ECO and threshold-voltage
-stages but misses setup, so its full sign-off was not run:
+**Status: not signed off.** The current RTL (strip buffers that take and
+give a row in every cycle at every fill level, and `scan_en` timed in the
+shift mode) has a tile that passes sign-off and a routed top that misses
+setup after its ECO, so its full sign-off was not run:
 
-- `cbr_tile` (T18, built from an empty folder at 5553911): `SIGNOFF PASS`,
-  28 checks, setup +24.2 ps at SS and hold +10.4 ps at FF, the same
-  figures as T17.
-- `cbr_top` (P15, same build; ECO and threshold-voltage stages at
-  7155c5f): 0 detailed-route violations; the flow's final report reads
-  -58.0 ps of setup at SS over 24 endpoints (from tile 0's `out_valid`
-  into a far merge entry-gate enable, and from the reset port's register
-  into a reset copy in the merge band), hold +9.4 ps at FF and 2 slew
-  violations (record T18 and P15). The ECO's head clock delays mended the
-  base's -59.4 ps from `m_out_tready` into the merge heads. A partial
-  sign-off run (`--only slack,clocks,electrical,sdc,constrained`) passes
-  clocks, sdc and constrained, reads the same functional setup, hold
-  +3.2 ps at FF and 2 pins over the slew limit, and the shift mode's
-  `scan_en` paths up to 3.6 ns late at SS (section "Open items").
+- `cbr_tile` (T18, built from an empty folder at 5553911; its RTL and flow
+  have not changed since): `SIGNOFF PASS`, 28 checks, setup +24.2 ps at SS
+  and hold +10.4 ps at FF.
+- `cbr_top` (P16, `make top-final TOP_CORES=12` at fe74b38): routed with
+  0 violations; the base reads -27.9 ps of setup at SS over 89 endpoints,
+  10 hold and 401 slew violations, which the ECO stage repairs.
+- P16's ECO (`make top-eco` at a435d3c) and threshold-voltage stage: 0
+  detailed-route violations. The flow reads -29.8 ps of setup at SS over
+  24 endpoints (tile 0's `out_valid` into the entry-gate enables of merge
+  words 10 to 15), hold +6.1 ps at FF and no slew violation.
+  A partial sign-off of this database (`signoff run signoff/cbr_top.toml
+  -j 8 --only slack,clocks,electrical,sdc,constrained`) passes
+  electrical, clocks, sdc and constrained and the shift mode's `scan_en`
+  budget (+1.712 ns into the scan enables, +0.150 ns into `scan_out` at
+  SS), and reads the same functional setup of -29.8 ps at SS (+104.2 ps
+  at TT, +147.9 ps at FF) and hold -1.2 ps at FF at one endpoint
+  (`scan_in[7]` into a distribution register's scan input; the flow read
+  +6.1 ps; record P16).
 
-The picture above is P15 after its threshold-voltage stage.
+The picture above is P16 after its threshold-voltage stage.
 
 Release 1.1 (commit 1ff0ee1), on the RTL before the change,
 passed sign-off at both levels in `make signoff` on a clean clone: `SIGNOFF
@@ -58,10 +62,10 @@ on the tile's abstract and timing views, not on a flat layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows | sign-off bench, T10 run at 97a4f2b |
-| Bit-exact output | every beat of frames up to 512x256 | 15 of 15 bench items pass (12 runs) | sign-off bench at a791a65 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 30 of 30 and 17 of 20 in control; three control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof` for the draw's 98, `make mutant-109-proof`) | sign-off mutants at a791a65 (896 s) |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at a791a65 |
+| Throughput | at most 17 cycles per 16 rows | 16.00 cycles per 16 rows; 1,000 cycles for every 1,000 rows with one stream 124 rows ahead | sign-off bench at fe74b38 |
+| Bit-exact output | every beat of frames up to 512x256 | 15 of 15 bench items pass (12 runs) | sign-off bench at fe74b38 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 30 of 30 and 17 of 20 in control; three control survivors, each proven invisible at the ports (`make mutant-92-proof`, `make mutant-99-proof` for the draw's 98, `make mutant-109-proof` for the draw's 110) | sign-off mutants at fe74b38 (1,137 s) |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at fe74b38 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 1ff0ee1 |
 | 3840x2160 frame | about 0.25 ms | 230.42 us, the 259,223 cycles from the arrival of the first row to the last output beat | `make frame-time` at 3bc507b (99a7e60 before it, with the same figure), whose printed count of 259,274 cycles also holds the configuration beat's cycle and the 50 cycles that the bench waits after the frame |
 | Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T17 (second ECO round), `make signoff` and `signoff run --release` at 1ff0ee1 (T15 at 9088294 and T14 at b6e85df before it; first signed off at acc2f14) |
@@ -175,6 +179,14 @@ scheduler flop in tile 1) has a proof of its own (`make mutant-109-proof`,
 review row M3). `make mutant-92-proof` and `make mutant-99-proof` passed
 again on that RTL (30 and 2 minutes).
 
+After the sixth, the bench (12 runs; its `runahead` run now ends with six
+128x2048 frames with one stream 124 rows ahead or held back, and fails on
+the RTL before it), sign-off's bench, mutants and coverage, `make reset-x`,
+`make reset-random`, `make reset-random-broken`, `make top-smoke`, `make
+frame-time` and the three mutant proofs passed on fe74b38. No mutant of the
+strip buffer survives, and the draw numbers the scheduler survivor 110,
+the mutant that `make mutant-109-proof` proves (record P16).
+
 ## Layout
 
 The top is 730.378 by 365.189 um. From north to south it holds the input
@@ -262,9 +274,7 @@ time.
 The misses that three attempts did not close stand in `signoff/pending`
 under the project's own keys `flat_clock` and `tile_clock`, each with its
 best figure, cause and attempts. Sign-off reads those rows but judges no
-check by them. Two rows name sign-off's own items, the top's shift-mode
-setup from `scan_en` (below): with them, a run that fails nothing else
-reads `SIGNOFF OPEN`, which is not signed off.
+check by them.
 
 - The top's flat clock misses its limits: 610.1 ps insertion against 595
   ps, 140.0 ps spread at SS against 60, 103.7 ps at FF against 70, and the
@@ -301,23 +311,24 @@ reads `SIGNOFF OPEN`, which is not signed off.
 - The ingest's `s_ids_tvalid` paths into capture clock-gate enables are
   met at sign-off, but the structural fix of review row R5 (a hold mux in
   front of the ingest registers, as on the merge) was not made.
-- From bfded18 on, the shift mode of both levels times `scan_en` against
-  the 2.0 ns port budget of the interface's port table, and the top's flow
-  repairs its hold. The tile meets it (T18 sign-off, slack 30 of 30
-  items). The top misses it, by 2.617 ns at SS, 1.194 ns at TT and 0.508
-  ns at FF into the scan-enable pins (5.466 ns from the port to the worst
-  pin at SS), and by 3.580, 2.434 and 1.876 ns into `scan_out` (4.552 ns
-  at SS): `signoff run --only slack,clocks,electrical,sdc,constrained` on
-  P15 after its threshold-voltage stage. The top's flow drops setup from
-  `scan_en`, so its fan-out is a chain of about 40 buffers sized for slew
-  alone. Both items stand in `signoff/pending`. Timing `scan_en` in the
-  top's flow against the shift budget was not tried; it needs a new
-  placement of the top.
-- P15 misses setup at SS after its ECO: -58.0 ps over 24 endpoints on
-  single-cycle paths across most of the die (tile 0's `out_valid` into the
-  entry-gate enables of merge word 15, 650 um east; `u_reset/rst_n_port`
-  into a reset copy in the merge band). P15's base read -17.6 ps on the
-  first and had no miss on the second; the ECO's detailed route lays every
-  signal net out again. Not tried: the same clock delay for the far entry
-  gates that the ECO gives the far head gates, or a new placement run
-  (record T18 and P15).
+- The shift mode of both levels times `scan_en` against the 2.0 ns port
+  budget of the interface's port table, and the top's flow times it with
+  multicycle targets inside that budget (2.27 ns from the port to a scan
+  enable, 0.98 ns to `scan_out`, against 3.0 and 1.0 ns in the shift
+  mode). The tile meets it (T18 sign-off), and so does P16 after its
+  threshold-voltage stage: +1.712 ns into the scan enables and +0.150 ns
+  into `scan_out` at SS, +0.343 and +0.457 ns into `scan_out` at TT and FF
+  (partial sign-off, record P16).
+- P16's routed base misses setup at SS, -27.9 ps in the flow's final
+  report and -18.4 ps in the partial sign-off, from `m_out_tready` and
+  `rst_n` into the merge band's ungated registers (the FIFO pointers and
+  counts, `m_out_tvalid`), which clock about 35 ps before the mean
+  register clock. The top's ECO edit delays the clocks of the far head
+  gates, of entry gates whose enables fall short and of registers short of
+  the setup goal (fe847cc, b24330b, a435d3c). After P16's ECO those
+  misses are gone, but its full detailed route made the paths from tile
+  0's `out_valid` into the far entry gates at least 45 ps slower than on
+  the base, and 23 entry gates of words 10 to 15 and one control counter
+  miss, by up to 29.8 ps. From 8b6c39b the edit delays entry gates up to
+  a goal of 60 ps on the base; that ECO has not been run. A change of the
+  RTL or the placement that shortens these paths was not tried.
