@@ -282,9 +282,9 @@ the tiles and the test enables of the clock gates) against the same 2.0 ns
 budget as every other port, for shift and capture cycles alike. The
 functional mode holds ``scan_en`` at 0 and times nothing from it, so change
 ``scan_en`` only at the shift period, within 2.0 ns of the clock edge. The
-tile meets this budget, and the top's routed base of the current RTL (run
-P16) meets it at SS with 1.75 ns to spare into the scan enables and 0.17
-ns into ``scan_out``.
+tile meets this budget, and the top's layout of the current RTL (run P16,
+after its threshold-voltage stage) meets it at SS with 1.71 ns to spare
+into the scan enables and 0.15 ns into ``scan_out``.
 
 Power
 -----

@@ -302,8 +302,8 @@ check by them.
   (P14, `wire28188/Y`; P13: 304.8 ps). The threshold-voltage stage swaps
   only drivers that are over the limit, with no margin; a margin there
   was not tried.
-- Every top ECO routes all signal nets again (about 80 minutes on 12
-  threads, 121 minutes on 6 for P15), because incremental detailed routes
+- Every top ECO routes all signal nets again (51 minutes on 12 threads for
+  P16, 121 minutes on 6 for P15), because incremental detailed routes
   stopped on DRT-1231. The ECO's setup repair stretches long wires, so the
   logic from `rst_n` and the stream handshake trunks are kept from the
   repairs, except nets that feed only registers (eb9f941, fe847cc), and
