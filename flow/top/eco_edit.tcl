@@ -465,3 +465,60 @@ if {[llength $::eco_sram_clock_pins] != 12} {
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $sram_hold_extra}] $::eco_sram_clock_pins
 puts "eco_edit.tcl: hold uncertainty at the 12 SRAM clock pins [expr {$sdc_hold_uncertainty + $sram_hold_extra}] ps\
     for the repairs (the SDC's $sdc_hold_uncertainty plus $sram_hold_extra)"
+
+# 5. Hold margin at the port inputs
+# The SDC's port budgets count from the register whose clock lies nearest
+# the mean arrival (at_mean_arrival). With both corners loaded, the flow's
+# SDC names the register nearest the mean over both corners, while sign-off
+# loads one corner a run and names the register nearest that corner's mean.
+# On P16 after its Vt stage the flow's register (a distribution ID word)
+# clocked 7.7 ps after the mean at FF, so an input launched 7.7 ps later in
+# the flow than in sign-off, which read hold from scan_in[7] 7.3 ps below
+# the flow (-1.2 ps against +6.1 ps). The clock pins of the registers that
+# the data inputs reach get the SDC's hold uncertainty plus the largest lag
+# of the flow's reference register behind the mean at any corner, for the
+# repairs only; flow/top/groute.tcl unsets
+# it again. scan_en, rst_n, m_out_tready and the s_*_tvalid inputs are left
+# out: they reach tens of thousands of scan enables, the reset logic, the
+# merge's head bits and the capture gates, whose hold the lag would raise
+# for every path into those registers, and sign-off read them with margin.
+source /opt/signoff/sdc.tcl
+if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_name]} {
+    error "eco_edit.tcl: no -reference_pin in $::env(SDC_FILE)"
+}
+set reference_pin [get_pins $reference_name]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set reference_times [::clock_arrival::at_vertex [lindex [$reference_pin vertices] 0] rise 1]
+if {![dict size $clock_means] || ![dict exists $reference_times clk]} {
+    error "eco_edit.tcl: no propagated clock arrival at $reference_name"
+}
+set port_lag 0.0
+dict for {corner mean} $clock_means {
+    set lag [expr {[sta::time_sta_ui [dict get $reference_times clk $corner]] - [sta::time_sta_ui $mean]}]
+    puts [format "eco_edit.tcl: reference %s %.1f ps after the mean at %s" $reference_name $lag $corner]
+    set port_lag [expr {max($port_lag, $lag)}]
+}
+set port_hold_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name in {scan_en rst_n m_out_tready} || [string match s_*_tvalid $name]} continue
+    lappend port_hold_inputs $port
+}
+set port_hold_cells {}
+foreach path [find_timing_paths -from $port_hold_inputs -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+        dict set port_hold_cells [get_full_name $cell] $cell
+    }
+}
+set ::eco_port_clock_pins [get_pins -quiet -of_objects [dict values $port_hold_cells] -filter "name == CLK"]
+if {![llength $::eco_port_clock_pins]} {
+    error "eco_edit.tcl: the data inputs reach no register clock pin"
+}
+if {$port_lag > 0} {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $port_lag}] $::eco_port_clock_pins
+}
+puts [format "eco_edit.tcl: hold uncertainty at %d register clock pins behind %d data inputs %.1f ps\
+    for the repairs (the SDC's %s plus the reference's lag of %.1f ps)" [llength $::eco_port_clock_pins] \
+          [llength $port_hold_inputs] [expr {$sdc_hold_uncertainty + $port_lag}] $sdc_hold_uncertainty $port_lag]

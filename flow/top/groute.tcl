@@ -30,9 +30,14 @@ if {[info exists ::eco_dont_touch_nets]} {
     puts "groute.tcl: [llength $::eco_dont_touch_nets] nets released from dont_touch after the ECO's repairs"
 }
 
-# Take back the SRAM clock pins' hold uncertainty that the ECO's edit set for
-# the repairs (flow/top/eco_edit.tcl, part 3)
+# Take back the hold uncertainty that the ECO's edit set for the repairs at
+# the SRAM clock pins and at the clock pins of the registers behind the data
+# inputs (flow/top/eco_edit.tcl, parts 4 and 5)
 if {[info exists ::eco_sram_clock_pins]} {
     unset_clock_uncertainty -hold $::eco_sram_clock_pins
     puts "groute.tcl: hold uncertainty of [llength $::eco_sram_clock_pins] SRAM clock pins set back to the clock's"
+}
+if {[info exists ::eco_port_clock_pins]} {
+    unset_clock_uncertainty -hold $::eco_port_clock_pins
+    puts "groute.tcl: hold uncertainty of [llength $::eco_port_clock_pins] port register clock pins set back to the clock's"
 }
