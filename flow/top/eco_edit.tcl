@@ -482,9 +482,15 @@ puts "eco_edit.tcl: hold uncertainty at the 12 SRAM clock pins [expr {$sdc_hold_
 # out: they reach tens of thousands of scan enables, the reset logic, the
 # merge's head bits and the capture gates, whose hold the lag would raise
 # for every path into those registers, and sign-off read them with margin.
+# The session's constraints are the base's written SDC, which names the
+# reference register that the flow chose.
 source /opt/signoff/sdc.tcl
-if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_name]} {
-    error "eco_edit.tcl: no -reference_pin in $::env(SDC_FILE)"
+set loaded_sdc [file join $::env(RESULTS_DIR) .. $base_variant 6_final.sdc]
+set sdc_channel [open $loaded_sdc]
+set loaded_sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $loaded_sdc_text -> reference_name]} {
+    error "eco_edit.tcl: no -reference_pin in $loaded_sdc"
 }
 set reference_pin [get_pins $reference_name]
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
