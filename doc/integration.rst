@@ -154,12 +154,12 @@ redistribution layer needs a budget of its own, outside the block's.
      - Run
    * - top-level grid of ``cbr_top``
      - 2.5%
-     - 1.15% on VDD (8.06 mV), 1.53% on VSS
-     - P14 sign-off in ``make signoff`` at 1ff0ee1 (P12 the same)
+     - 1.24% on VDD (8.65 mV), 1.83% on VSS
+     - P16 sign-off at 6242d01 (P14 in release 1.1: 1.15% and 1.53%)
    * - grid inside each ``cbr_tile``
      - 0.5%
      - 0.28%
-     - T17 sign-off (T14 the same)
+     - T18 sign-off at 6242d01 (T17 and T14 the same)
    * - chip, up to the bump landing points
      - none
      -
@@ -177,16 +177,16 @@ from the ``clk`` pin.
 
 The figures below are read by the flat-clock script (``make flat-clock``
 reads the tile's ``eco2`` and the top's ``vt`` variant), with both levels
-flat, extracted parasitics and no derate, on run P14's database after its
-threshold-voltage stage, with the signed-off tile T17 (``make
-closure-checks`` at 1ff0ee1). They miss the
+flat, extracted parasitics and no derate, on run P16's database after its
+threshold-voltage stage, with the signed-off tile T18 (``make
+flat-clock`` at 6242d01). They miss the
 architecture's clock budgets, which are the project's own aims; the
 block's sign-off passes. The port-register figure here is the flat
 script's spread over the port registers and the gates that ports enable.
 Sign-off's own clock check holds every port register within 5% of the
 period (44.4 ps) of the mean arrival over all of the top's registers,
-midway between early and late; it reads 37.8 ps at SS, 30.9 ps at TT and
-31.0 ps at FF on this database (P14 sign-off at 1ff0ee1).
+midway between early and late; it reads 31.4 ps at SS, 29.1 ps at TT and
+27.9 ps at FF on this database (P16 sign-off at 6242d01).
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -197,24 +197,24 @@ midway between early and late; it reads 37.8 ps at SS, 30.9 ps at TT and
      - Run
    * - insertion to the latest sink of both levels, SS
      - 595 ps
-     - 610.1 ps
-     - P14
+     - 616.4 ps
+     - P16
    * - insertion to the latest sink of both levels, FF
      - none
-     - 398.7 ps
-     - P14
+     - 403.1 ps
+     - P16
    * - spread over every sink of both levels, SS
      - 60 ps (100 ps with the derate)
-     - 140.0 ps (184.5 ps with the derate)
-     - P14
+     - 146.0 ps (190.4 ps with the derate)
+     - P16
    * - spread over every sink of both levels, FF
      - 70 ps (100 ps with the derate)
-     - 103.7 ps (131.7 ps with the derate)
-     - P14
+     - 109.4 ps (137.2 ps with the derate)
+     - P16
    * - spread over the port registers, every corner
      - 44 ps
-     - 97.5 ps at SS, 65.9 ps at FF
-     - P14
+     - 114.2 ps at SS, 64.5 ps at FF
+     - P16
 
 The timing views carry the block's insertion in their arcs, because they
 are written with a propagated clock and no source latency. A chip-level
@@ -254,11 +254,11 @@ Scan
 
 The block holds 16 scan chains. Chain k runs from ``scan_in[k]`` through
 about one sixteenth of the top's flip-flops, a lockup latch and the chain of
-tile k to ``scan_out[k]``. In the signed-off build (P14 with the tile of
-T17) the chains hold 4,155 to 4,262 flip-flops each (3,811 of them in the
-tile), and every chain shifts in ``make scan-sim`` at 1ff0ee1. Every clock gate is open while ``scan_en`` is
-1, and ``scan_out`` is 0 while it is 0 (Cappadocia-CBR interface, section
-"Scan").
+tile k to ``scan_out[k]``. In the signed-off build (P16 with the tile of
+T18) the chains hold 4,256 to 4,438 flip-flops each (3,811 of them in the
+tile), and every chain shifts in ``make scan-sim`` at 6242d01. Every clock
+gate is open while ``scan_en`` is 1, and ``scan_out`` is 0 while it is 0
+(Cappadocia-CBR interface, section "Scan").
 
 .. list-table:: Scan ports and modes
    :header-rows: 1
@@ -282,9 +282,9 @@ the tiles and the test enables of the clock gates) against the same 2.0 ns
 budget as every other port, for shift and capture cycles alike. The
 functional mode holds ``scan_en`` at 0 and times nothing from it, so change
 ``scan_en`` only at the shift period, within 2.0 ns of the clock edge. The
-tile meets this budget, and the top's layout of the current RTL (run P16,
-after its threshold-voltage stage) meets it at SS with 1.71 ns to spare
-into the scan enables and 0.15 ns into ``scan_out``.
+tile meets this budget, and so does the top (run P16, sign-off at
+6242d01), at SS with 1.709 ns to spare into the scan enables and 0.166 ns
+into ``scan_out``.
 
 Power
 -----
@@ -301,11 +301,11 @@ is left out.
      - Power
      - Run
    * - ``cbr_top`` with its tiles and SRAMs
-     - 296.6 mW, an estimate
-     - P14 sign-off in ``make signoff`` at 1ff0ee1 (P12 the same)
+     - 302.4 mW, an estimate
+     - P16 sign-off at 6242d01 (P14 in release 1.1: 296.6 mW)
    * - one ``cbr_tile`` instance
      - 11.31 mW
-     - T17 sign-off (T14: 11.30 mW)
+     - T18 sign-off at 6242d01 (T17 the same, T14: 11.30 mW)
 
 The top's figure counts each tile with the power of the tile's own run.
 The SRAM model has no power data of its own, so each SRAM is counted at
@@ -323,10 +323,10 @@ view back in a fresh OpenROAD session and stops with an error when a file
 is missing, empty or unreadable. ``make handoff-broken`` shows that check
 failing on a truncated Liberty.
 
-The last build of the views (``make handoff`` in the release build
-folder at 1ff0ee1, ``HANDOFF_RUN`` naming P14 with the tile T17) wrote
-every file in the tables below for both levels, and its read-back passed;
-the builds at 9088294 (P13, T15) and b6e85df (P12, T14) did the same.
+The last build of the views (``make handoff HANDOFF_RUN="P16, T18"`` at
+30ce832, whose flow is that of 6242d01) wrote every file in the tables
+below for both levels, and its read-back passed; the builds at 1ff0ee1
+(P14, T17), 9088294 (P13, T15) and b6e85df (P12, T14) did the same.
 
 .. list-table:: Views of ``cbr_top``
    :header-rows: 1
@@ -380,13 +380,14 @@ instance with ``-path u_tile_N``.
 Open items
 ----------
 
-The figures in these notes are release 1.1's. The current RTL, whose
-strip buffers take and give a row in every cycle and whose shift mode
-times ``scan_en``, has a tile that passes sign-off (T18) and a routed top
-(P16) whose ECO stages and sign-off have not been run to the end. Release 1.1 (commit 1ff0ee1)
-passes sign-off at both levels: ``make signoff`` gave ``SIGNOFF PASS`` for the top (P14) and the
-tile (T17), and ``signoff run --release`` passed on the same databases.
-``signoff/pending`` holds no row for a sign-off check. Release 1.1 differs from release 1.0
+The figures in these notes are those of the current RTL, whose strip
+buffers take and give a row in every cycle and whose shift mode times
+``scan_en``: the tile T18 and the top P16, each with ``SIGNOFF PASS``
+(``signoff run --release`` at 6242d01). ``signoff/pending`` holds no row
+for a sign-off check. Release 1.1 (commit 1ff0ee1), on the RTL before,
+passed sign-off at both levels: ``make signoff`` gave ``SIGNOFF PASS`` for
+the top (P14) and the tile (T17), and ``signoff run --release`` passed on
+the same databases. Release 1.1 differs from release 1.0
 (commit 9088294) by the tile's second ECO round, which adds 11 hold
 buffers inside the tile and lifts its hold at FF from +4.25 to +10.4 ps;
 the tile's abstract is the same file, and its timing views move by a
@@ -397,7 +398,7 @@ bear on the integration:
 
 - The clock figures above miss the insertion, spread and SRAM-lead
   budgets of the architecture; sign-off's port-register check passes.
-- The top-level IR drop is 1.15% on VDD (8.06 mV), 1.53% on VSS against its 2.5% share (P14 sign-off).
+- The top-level IR drop is 1.24% on VDD (8.65 mV), 1.83% on VSS against its 2.5% share (P16 sign-off).
 - The abstract has no supply pins, so a chip-level grid tool cannot see
   where the block takes its supply.
 - The SPEF is one extraction for every corner, and the SRAM has a typical

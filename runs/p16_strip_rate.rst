@@ -277,9 +277,172 @@ flow's +6.1 ps at the port path from ``scan_in[7]``.
 ``make top-vt-util`` passed (8.7% SLVT of 49,666 cells, 53.7%
 utilization), and ``make scan-sim`` passed every chain of both levels.
 
-Not run: the full sign-off of the top, ``--record`` and ``--release``,
-``make flat-clock`` (whose pending rows keep P14's figures), the hand-off
-views, and the ECO of 8b6c39b with the entry gates' 60 ps goal. The tile's
-RTL, constraints and views did not change, and its T18 sign-off was not
-run again.
+Second ECO
+----------
+
+Two changes went into the ECO edit for the misses above. 8b6c39b delays
+each entry gate whose enable reads under 60 ps on the base
+(``ECO_ENTRY_SETUP_GOAL``), since the full detailed route took 40 to 45 ps
+off these cross-die paths. ce9b828 and 6242d01 add a hold margin at the
+port inputs. The flow's SDC counts every port budget from one register,
+the one nearest the mean clock arrival over both corners
+(``u_distribution/lanes[1].tiles[1].ids_word[25]``). Sign-off loads one
+corner a run and picks the register nearest that corner's mean. On the Vt
+database the flow's register clocked 7.7 ps after the mean at FF, so an
+input launched 7.7 ps later in the flow than in sign-off. The clock pins
+of the 1,546 registers behind the data inputs therefore get the SDC's hold
+uncertainty plus that lag for the repairs only. ``scan_en``, ``rst_n``,
+``m_out_tready`` and the ``tvalid`` inputs are left out, because their
+fan-out is wide. A session on the Vt database moved the ``scan_in[7]`` path
+from +6.1 to -2.5 ps with this margin, and back after it was unset. The
+first run of 8b6c39b and ce9b828 stopped in the edit: it looked for the
+reference register in the source SDC, which names none. 6242d01 reads it
+from the base's written SDC, which the session loads.
+
+``make top-eco TOP_CORES=12`` at 6242d01 then ran 4,532 s, with a peak of
+25.8 GB, and its detailed route ended with 0 violations. On the base the
+lag was 4.3 ps at FF, so those endpoints were repaired to 12.3 ps of hold
+uncertainty. The edit placed these delay buffers:
+
+- 11 head delay buffers.
+- 47 entry delay buffers on the 28 entry gates of words 10 to 15 that read
+  under 60 ps. ``words[14].entries[4]`` and ``words[15].entries[4]`` were
+  under 0 ps and got 4 each.
+- 36 register delay buffers on 27 registers.
+
+The slew repair added 249 buffers and the hold repair 445 (6,163 cells
+added and 651 resized)::
+
+    eco: figure                         before      after
+    eco: setup WNS slow (ps)             -27.9        7.1
+    eco: setup TNS slow (ps)            -940.5        0.0
+    eco: hold WNS slow (ps)               -7.5       24.6
+    eco: hold WNS fast (ps)              -18.8        5.1
+    eco: slew violations                   410          4
+
+``make top-vt TOP_CORES=12`` swapped four drivers for slew and nothing for
+hold or the port window, and it left 0 slew violations::
+
+    vt_eco: port registers after, worst -31.4 ps from the mean (u_ingest_history/beat_data[275]$_DFF_P_/CLK at slow), 0 clock buffers swapped
+    vt_eco: after, setup 7.1 ps at slow, hold 24.6 ps at slow, hold 5.1 ps at fast, 0 slew and 0 capacitance violations
+
+Sign-off of P16
+---------------
+
+The first full run, ``signoff run signoff/cbr_top.toml -j 8 --out
+build/signoff/cbr_top`` on the Vt database (65 minutes, 64 of them in the
+DRC deck), passed 28 checks, among them slack, clocks, electrical, drc,
+lvs, routing, ir and power. It failed two that read no layout:
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cbr_tile: build/signoff/cbr_tile/report.json says PASS, but changed since: rtl/cbr_strip_buffer.v, rtl/cbr_top.v
+    FAIL  record       10 of 15 items passed, 0 s
+            fail cell_area_um2: 6871.5, recorded as 5467.2 (within 109)
+            fail exceptions: 1, recorded as 2 (within 0.02)
+            fail synth_cells: 31750, recorded as 23005 (within 460)
+            fail timed_endpoints: 55675, recorded as 40768 (within 815)
+            fail wire_length_um: 9.2367e+05, recorded as 8.8718e+05 (within 1.77e+04)
+    figures: ... power_mw=302.43 period_ns=0.88889 setup_slack_ns=0.012659 hold_slack_ns=0.005082 timed_endpoints=55675 exceptions=1 excepted_endpoints=0
+
+The tile's T18 sign-off had read the RTL before fe74b38, and the record
+still held P13's figures. The timing of this database:
+
+.. list-table:: P16 after its second ECO and Vt stage (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - functional setup
+     - +12.7 ps (``m_out_tready`` into ``words[0].head[5]``)
+     - +103.5 ps
+     - +148.3 ps
+   * - functional hold
+     - +24.2 ps (``scan_in[5]``)
+     - +17.4 ps
+     - +5.1 ps (``words[5].head[29]`` into ``u_tile_5_scan_lockup``)
+   * - ``scan_en`` into scan enables (shift)
+     - +1.709 ns
+     - +2.011 ns
+     - +2.181 ns
+   * - ``scan_en`` into ``scan_out`` (shift)
+     - +0.166 ns
+     - +0.357 ns
+     - +0.468 ns
+   * - port registers from the mean (limit 44.4 ps)
+     - 31.4 ps
+     - 29.1 ps
+     - 27.9 ps
+
+No entry gate is among the five worst setup paths at SS any more (from
+``m_out_tready`` into the heads of word 0, from a deferred-slot register
+into an SRAM, from the distribution into tile 15, +12.7 to +14.3 ps), and
+no ``scan_in`` path is among the five worst hold paths at FF (the fifth
+reads +11.7 ps; the flow's reference register lagged the mean by 5.6 ps at
+FF on this database). The clock slew is 36.0 ps
+at TT. No pin is over the slew or capacitance limit; the worst slew is 320
+ps at SS (``u_distribution/_3494_/Y``, at the limit). IR drop is 1.24% on
+VDD and 1.83% on VSS, and the power is 302.4 mW at TT on the bench
+workload (estimate: 3 mW per SRAM, and each tile at the 11.31 mW of its
+own run). The DRC deck ran 258 rules with no violation, and routing found
+no open, short or rule violation on 55,757 nets.
+
+``signoff run signoff/cbr_tile.toml -j 6`` on T18 then passed again on
+the current RTL (12 minutes), with the figures of T18's sign-off at
+5553911::
+
+    SIGNOFF PASS cbr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.024193 hold_slack_ns=0.010436 timed_endpoints=19526 exceptions=5 ...
+
+``signoff run signoff/cbr_top.toml -j 6 --record --only
+size,placement,routing,constrained,exceptions`` wrote the top's eight
+figures of these checks to ``runs/signoff.csv`` (synth_cells 31,750,
+cell_area_um2 6,871.5, wire_length_um 923,674, timed_endpoints 55,675,
+exceptions 1, with the die and core areas and excepted_endpoints
+unchanged). ``signoff run signoff/cbr_tile.toml -j 3 --release`` passed
+with the same 28 checks.
+
+``signoff run signoff/cbr_top.toml -j 10 --release --out
+build/signoff/cbr_top_release``, on the same Vt database and the new
+record, then passed every check (61 minutes, almost all of it in the DRC
+deck, which ran beside the other checks)::
+
+    PASS  drc          3 of 3 items passed, 3699 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_cycles_per_16_rows=16 synth_cells=31750 die_area_um2=2.6673e+05 core_area_um2=2.6034e+05 cell_area_um2=6871.5 wire_length_um=9.2367e+05 power_mw=302.43 period_ns=0.88889 setup_slack_ns=0.012659 hold_slack_ns=0.005082 timed_endpoints=55675 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS cbr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A plain ``signoff run`` of the top was not repeated after the record; the
+release run ran the same 30 checks as the first run, with the release
+bars.
+
+Project checks on P16
+---------------------
+
+On the Vt database of the second ECO and T18:
+
+- ``make top-vt-util``: PASS, 8.6% SLVT (4,313 of 50,114 cells), 53.7%
+  utilization.
+- ``make scan-sim``: every chain of both levels passes; the top's 16
+  chains hold 4,256 to 4,438 flip-flops.
+- ``make handoff``: every view of both levels written and read back.
+- ``make flat-clock``: fails the specification's clock limits, as on P14.
+  The tile's tree is unchanged, so these move only with the top's tree and
+  its ECO delays::
+
+    corner    insertion     spread    derated port group   lead min   lead max    sinks
+    slow          616.4      146.0      190.4      114.2       30.1       60.6    69244
+    fast          403.1      109.4      137.2       64.5       16.7       38.9    69244
+
+  (P14: 610.1, 140.0, 184.5 and 97.5 ps at SS.) Flat hold reads +25.1 ps
+  into a tile and +28.3 ps into the top or an SRAM at FF, and flat setup
+  +87.6 and +115.4 ps at SS. The pending rows of ``signoff/pending`` now
+  give these figures.
+
+Not run: ``make signoff`` end to end from an empty build folder for this
+RTL; the top's P16 stages were built stage by stage (``make top-final``,
+``top-eco``, ``top-vt``) and the tile's T18 at 5553911.
 

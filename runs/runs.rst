@@ -373,12 +373,12 @@ judged with ideal clocks. Area is the placed standard-cell count.
      - t18_p15_strip_buffer
    * - P16
      - top
-     - fe74b38 (strip buffer that alternates banks, scan_en multicycle targets in the flow); ECO at a435d3c, threshold-voltage stage after it
-     - threshold-voltage stage (base: -27.9 ps, TNS -940.8)
-     - -29.8 (after the ECO and Vt stage)
-     - -433.1
-     - +6.1 (FF)
+     - fe74b38 (strip buffer that alternates banks, scan_en multicycle targets in the flow); second ECO at 6242d01 (entry gates delayed up to 60 ps, port-input hold margin), threshold-voltage stage after it
+     - threshold-voltage stage (base: -27.9 ps, TNS -940.8; first ECO at a435d3c: -29.8)
+     - +12.7 (sign-off, SS)
+     - 0
+     - +5.1 (FF, sign-off)
      - 0
      - 0 (ECO's detailed route)
-     - 31,646 instances at the floorplan; 10.2% SLVT of 35,599 cells at placement; the base meets the shift mode's scan_en budget in sign-off (+1.748 ns at SS), and 23 far merge entry gates miss after the ECO
+     - 31,646 instances at the floorplan; 8.6% SLVT of 50,114 cells after the Vt stage; SIGNOFF PASS (30 checks) in signoff run --release at 6242d01, after --record; flat clock fails (616.4 ps, 146.0 ps at SS)
      - p16_strip_rate

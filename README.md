@@ -14,46 +14,35 @@ It is hardened on ASAP7 at 1.125 GHz as a top level, `cbr_top`, with 12
 
 <img src="doc/images/cbr_top_final.png" width="560" alt="cbr_top routed">
 
-**Status: not signed off.** The current RTL (strip buffers that take and
-give a row in every cycle at every fill level, and `scan_en` timed in the
-shift mode) has a tile that passes sign-off and a routed top that misses
-setup after its ECO, so its full sign-off was not run:
+**Status: `SIGNOFF PASS` at both levels on the current RTL; the project's
+own flat clock check fails.** The current RTL has strip buffers that take
+and give a row in every cycle at every fill level, and its shift mode
+times `scan_en`:
 
 - `cbr_tile` (T18, built from an empty folder at 5553911; its RTL and flow
   have not changed since): `SIGNOFF PASS`, 28 checks, setup +24.2 ps at SS
-  and hold +10.4 ps at FF.
-- `cbr_top` (P16, `make top-final TOP_CORES=12` at fe74b38): routed with
-  0 violations; the base reads -27.9 ps of setup at SS over 89 endpoints,
-  10 hold and 401 slew violations, which the ECO stage repairs.
-- P16's ECO (`make top-eco` at a435d3c) and threshold-voltage stage: 0
-  detailed-route violations. The flow reads -29.8 ps of setup at SS over
-  24 endpoints (tile 0's `out_valid` into the entry-gate enables of merge
-  words 10 to 15), hold +6.1 ps at FF and no slew violation.
-  A partial sign-off of this database (`signoff run signoff/cbr_top.toml
-  -j 8 --only slack,clocks,electrical,sdc,constrained`) passes
-  electrical, clocks, sdc and constrained and the shift mode's `scan_en`
-  budget (+1.712 ns into the scan enables, +0.150 ns into `scan_out` at
-  SS), and reads the same functional setup of -29.8 ps at SS (+104.2 ps
-  at TT, +147.9 ps at FF) and hold -1.2 ps at FF at one endpoint
-  (`scan_in[7]` into a distribution register's scan input; the flow read
-  +6.1 ps; record P16).
+  and hold +10.4 ps at FF (`signoff run`, and `signoff run --release`,
+  at 6242d01; record P16).
+- `cbr_top` (P16: `make top-final` at fe74b38, then `make top-eco` and
+  `make top-vt` at 6242d01): `SIGNOFF PASS`, 30 checks, in `signoff run
+  --release` on these databases with the record of 30ce832; setup +12.7
+  ps at SS, hold +5.1 ps at FF, IR drop 1.24% on VDD, 302.4 mW.
+- `make flat-clock` on P16 and T18 still fails the specification's clock
+  limits: 616.4 ps insertion against 595 ps and 146.0 ps spread at SS
+  against 60 ps (section "Open items").
 
 The picture above is P16 after its threshold-voltage stage.
 
-Release 1.1 (commit 1ff0ee1), on the RTL before the change,
-passed sign-off at both levels in `make signoff` on a clean clone: `SIGNOFF
-PASS` for `cbr_tile` (T17, 27 checks: setup +24.2 ps at SS, hold +10.4 ps
-at FF) and for `cbr_top` (P14, 29 checks: setup +18.1 ps at SS, hold +4.5
-ps at FF, IR drop 1.15% on VDD, 296.6 mW), and `signoff run --release` then
-passed at both levels (section "Release 1.1"). It is not signed off
-either: the project's own flat clock check, `make flat-clock` on P14 and
-T17 at 1ff0ee1, fails the specification's clock limits (610.1 ps
-insertion against 595 ps, 140.0 ps spread at SS against 60 ps; section
-"Open items"). Its strip buffers hold a lone stream at 66 rows (section
-"RTL changes after freeze").
+Release 1.1 (commit 1ff0ee1), on the RTL before the change, passed
+sign-off at both levels in `make signoff` on a clean clone: `SIGNOFF PASS`
+for `cbr_tile` (T17, 27 checks) and for `cbr_top` (P14, 29 checks), and
+`signoff run --release` then passed at both levels (section "Release
+1.1"). `make flat-clock` on P14 and T17 failed the specification's clock
+limits as it does on P16. Its strip buffers hold a lone stream at 66 rows
+(section "RTL changes after freeze").
 
-The figures in the table below are those of release 1.1 where they come
-from a layout, and of the current RTL where they come from simulation.
+The figures in the table below are those of the current RTL: T18 and P16
+where they come from a layout.
 
 ## Targets and measured results
 
@@ -68,29 +57,29 @@ on the tile's abstract and timing views, not on a flat layout.
 | Coverage | 90% of lines and branches | pass (3 of 3 items) | sign-off coverage at fe74b38 |
 | Reset | no control output unknown after reset | passes, and 12 of 12 random-start runs at the minimum reset length | `make reset-x`, `make reset-random` at 1ff0ee1 |
 | 3840x2160 frame | about 0.25 ms | 230.42 us, the 259,223 cycles from the arrival of the first row to the last output beat | `make frame-time` at 3bc507b (99a7e60 before it, with the same figure), whose printed count of 259,274 cycles also holds the configuration beat's cycle and the 50 cycles that the bench waits after the frame |
-| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks | T17 (second ECO round), `make signoff` and `signoff run --release` at 1ff0ee1 (T15 at 9088294 and T14 at b6e85df before it; first signed off at acc2f14) |
-| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.2 ps setup at SS, +10.4 ps hold at FF (T15: +24.7 and +4.25 ps) | T17 sign-off at 1ff0ee1 |
-| Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.8 ps spread at SS; 167.2 ps, 56.2 ps at FF (extracted, no derate): missed (T14: 76.7 and 56.1 ps) | `make tile-clock` on T17 at 1ff0ee1 |
-| Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over | T17 sign-off |
-| Tile size | about 24,000 cells | 20,488 synthesized; its first ECO round added 17 cells, its second 11 hold buffers | T17 |
-| Tile utilization | 52% | 52% at the floorplan; 3,693.8 um2 of cells in a 6,741.6 um2 core | T17 sign-off |
-| Tile IR drop | 0.5% | 0.28% | T17 sign-off |
-| Tile power | | 11.31 mW on the bench workload | T17 sign-off |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | P14 threshold-voltage stage, `make signoff` and `signoff run --release` at 1ff0ee1 (P13 at 9088294 before it) |
-| Top timing, func mode | met at every corner | +18.1 ps setup at SS, +4.5 ps hold at FF (estimate: tile views); the flow read +16.5 ps and -2.0 ps after the ECO, +7.0 ps hold after the threshold-voltage stage | P14 sign-off at 1ff0ee1 |
-| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (the deck on 548 of the die's 2,738 windows), routing and LVS pass | P14 sign-off at 1ff0ee1 |
-| Top electrical | no slew or capacitance violation | 0; worst slew 318.7 of 320 ps at SS (`wire28188/Y`), 0.4% under the limit | P14 sign-off at 1ff0ee1 |
-| Port registers | within 44.4 ps of the mean clock arrival | 37.8 ps at SS, with no clock buffer swapped | P14 sign-off at 1ff0ee1 |
-| Clock slew | at most 60 ps at TT | 35.7 ps, 0 of 6,693 clock pins over | P14 sign-off at 1ff0ee1 |
-| Clock insertion | at most 595 ps at SS | 610.1 ps at SS, 398.7 ps at FF: missed (P10: 619.0 ps; P4: 882.9 ps) | `make flat-clock` on P14 and T17 at 1ff0ee1 |
-| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 140.0 ps at SS, 103.7 ps at FF, 184.5 ps derated, port group 97.5 ps: missed (P10: 164.3 ps at SS; P4: 414.8 ps) | `make flat-clock` on P14 and T17 at 1ff0ee1 |
-| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 24.2 to 62.7 ps at SS, 8.6 to 47.0 ps at FF | `make flat-clock` on P14 and T17 at 1ff0ee1 |
-| Top hold repair at the tree | hundreds of cells | 6,090 cells in the tree stage's repair with 352 SRAM inputs under hold before it (P4: 23,040 hold buffers); the ECO added 4,835 cells at 20 ps of hold margin | P12, P14 |
-| Top IR drop | 2.5% | 1.15% on VDD (8.06 mV), 1.53% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P14 sign-off at 1ff0ee1 |
-| Top power | | 296.6 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P14 sign-off at 1ff0ee1 |
-| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 11.0% SLVT (4,372 of 39,809 cells), 53.2% of 260,335.2 um2 | `make top-vt-util` on P14 at 1ff0ee1 |
-| Scan | every chain shifts | 16 chains of 4,155 to 4,262 flops pass (3,811 of them in the tile) | `make scan-sim` on P14 and T17 at 1ff0ee1 |
-| Hand-off views | every view of both levels | written and read back | `make handoff` on P14 and T17 at 1ff0ee1 |
+| Tile sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | T18, `signoff run` at 6242d01 (built at 5553911); T17 in release 1.1 at 1ff0ee1 (first signed off at acc2f14) |
+| Tile timing | met at every corner, with 10 ps of setup and 6 ps of hold kept for flat timing | +24.2 ps setup at SS, +10.4 ps hold at FF | T18 sign-off at 6242d01 |
+| Tile clock | 200 ps insertion, 30 ps skew at SS | 263.7 ps, 76.8 ps spread at SS; 167.2 ps, 56.2 ps at FF (extracted, no derate): missed (T14: 76.7 and 56.1 ps) | `make tile-clock` on T17 at 1ff0ee1, and the same figures on T18 (record T18) |
+| Tile clock slew | at most 60 ps at TT | 54.3 ps, 0 of 3,811 pins over | T18 sign-off at 6242d01 |
+| Tile size | about 24,000 cells | 20,488 synthesized; its first ECO round added 17 cells, its second 11 hold buffers | T17, T18 |
+| Tile utilization | 52% | 52% at the floorplan; 3,693.8 um2 of cells in a 6,741.6 um2 core | T18 sign-off at 6242d01 |
+| Tile IR drop | 0.5% | 0.28% | T18 sign-off at 6242d01 |
+| Tile power | | 11.31 mW on the bench workload | T18 sign-off at 6242d01 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, with the release bars | P16 threshold-voltage stage, `signoff run --release` at 6242d01 with the record of 30ce832; P14 in release 1.1 at 1ff0ee1 |
+| Top timing, func mode | met at every corner | +12.7 ps setup at SS, +5.1 ps hold at FF (estimate: tile views); the flow read +7.1 ps and +5.1 ps after the ECO and the threshold-voltage stage | P16 sign-off at 6242d01 |
+| Top routed | no violation | ECO's detailed route 0 violations; sign-off DRC (258 rules), routing (55,757 nets) and LVS pass | P16 sign-off at 6242d01 |
+| Top electrical | no slew or capacitance violation | 0; worst slew 320 of 320 ps at SS (`u_distribution/_3494_/Y`), at the limit | P16 sign-off at 6242d01 |
+| Port registers | within 44.4 ps of the mean clock arrival | 31.4 ps at SS, with no clock buffer swapped | P16 sign-off at 6242d01 |
+| Clock slew | at most 60 ps at TT | 36.0 ps, 0 of 8,256 clock pins over | P16 sign-off at 6242d01 |
+| Clock insertion | at most 595 ps at SS | 616.4 ps at SS, 403.1 ps at FF: missed (P14: 610.1 ps; P4: 882.9 ps) | `make flat-clock` on P16 and T18 at 6242d01 |
+| Clock spread | 60 ps at SS, 70 ps at FF, 100 ps derated, port group 44 ps | 146.0 ps at SS, 109.4 ps at FF, 190.4 ps derated, port group 114.2 ps: missed (P14: 140.0 ps at SS; P4: 414.8 ps) | `make flat-clock` on P16 and T18 at 6242d01 |
+| SRAM clock lead | 30 to 50 ps at SS (estimate: typical SRAM view) | 30.1 to 60.6 ps at SS, 16.7 to 38.9 ps at FF | `make flat-clock` on P16 and T18 at 6242d01 |
+| Top hold repair at the tree | hundreds of cells | 6,566 cells in the tree stage's repair with 391 SRAM inputs under hold before it (P4: 23,040 hold buffers); the ECO added 6,163 cells at 20 ps of hold margin | P16 |
+| Top IR drop | 2.5% | 1.24% on VDD (8.65 mV), 1.83% on VSS (P4: 5.40%) (estimate: 3 mW per SRAM) | P16 sign-off at 6242d01 |
+| Top power | | 302.4 mW on the bench workload at TT (estimate: 3 mW per SRAM, tiles from their own run) | P16 sign-off at 6242d01 |
+| Threshold voltage and utilization | at most 35% SLVT, 65% utilization | 8.6% SLVT (4,313 of 50,114 cells), 53.7% of 260,335.2 um2 | `make top-vt-util` on P16 at 6242d01 |
+| Scan | every chain shifts | 16 chains of 4,256 to 4,438 flops pass (3,811 of them in the tile) | `make scan-sim` on P16 and T18 at 6242d01 |
+| Hand-off views | every view of both levels | written and read back | `make handoff HANDOFF_RUN="P16, T18"` at 30ce832 (the flow of 6242d01) |
 
 Run names refer to the records in [runs/](runs/runs.rst).
 
@@ -195,8 +184,8 @@ the distribution registers, the 8 by 2 tile array and the output merge
 above the result pins. The tile is 76.032 by 93.42 um, with its inputs on
 the north edge and its outputs on the south edge.
 
-Below are the routed top's clock nets alone and its VDD drop map from P14's
-sign-off run in `make signoff` at 1ff0ee1, and the routed tile (T17). The eight M7
+Below are the routed top's clock nets alone and its VDD drop map from P16's
+sign-off run at 6242d01, and the routed tile (T18). The eight M7
 feeds come down the middle of each tile column onto the tiles' center
 clock pins.
 
@@ -276,10 +265,10 @@ under the project's own keys `flat_clock` and `tile_clock`, each with its
 best figure, cause and attempts. Sign-off reads those rows but judges no
 check by them.
 
-- The top's flat clock misses its limits: 610.1 ps insertion against 595
-  ps, 140.0 ps spread at SS against 60, 103.7 ps at FF against 70, and the
-  SRAM leads of 24.2 to 62.7 ps lie outside 30 to 50 ps (P14 at 1ff0ee1;
-  P12 and P13 within 0.4 ps of it, leads from 21.4 ps). Three trees
+- The top's flat clock misses its limits: 616.4 ps insertion against 595
+  ps, 146.0 ps spread at SS against 60, 109.4 ps at FF against 70, and the
+  SRAM leads of 30.1 to 60.6 ps at SS lie outside 30 to 50 ps (P16 at
+  6242d01; P14 at 1ff0ee1: 610.1, 140.0 and 103.7 ps). Three trees
   were built and measured: the architecture's trunk and H-tree with branch
   roots matched by delay chains (P9, 611.9 ps and 145.9 ps), the same after
   the ECO with clock-buffer swaps (P10, 619.0 ps and 164.3 ps), and the
@@ -287,7 +276,7 @@ check by them.
   ps). The tile's own tree spreads 76.7 ps inside each tile, more than the
   whole window, and the tile columns arrive about 18 ps apart, so the top's
   spread cannot close while the tile's tree stays as it is. Sign-off's own
-  clock checks pass (P14: port registers 37.8 of 44.4 ps, clock slew 35.7 ps).
+  clock checks pass (P16: port registers 31.4 of 44.4 ps, clock slew 36.0 ps).
 - The tile's tree misses its budget of 200 ps insertion and 30 ps spread at
   SS (T17: 263.7 ps, 76.8 ps). Three trees were routed: a scripted tree
   sized on estimates (T7, 168.3 ps spread), the same with strength floors
@@ -296,15 +285,25 @@ check by them.
   (T10 to T14). The cause is placement: each register-file entry's flops
   lie over about 30 by 60 um. Compact per-entry placement regions were not
   tried.
-- The top keeps +4.5 ps of hold at FF (P14; P13: +4.8 ps), under the
-  threshold-voltage stage's own aim of 5 ps.
-- The top's worst slew at SS is 318.7 ps against the limit of 320 ps
-  (P14, `wire28188/Y`; P13: 304.8 ps). The threshold-voltage stage swaps
-  only drivers that are over the limit, with no margin; a margin there
-  was not tried.
-- Every top ECO routes all signal nets again (51 minutes on 12 threads for
-  P16, 121 minutes on 6 for P15), because incremental detailed routes
-  stopped on DRT-1231. The ECO's setup repair stretches long wires, so the
+- The top keeps +5.1 ps of hold at FF (P16, from a merge head into the
+  scan lockup latch of tile 5; P14: +4.5 ps), about the threshold-voltage
+  stage's own aim of 5 ps.
+- The top's worst slew at SS is 320 ps, at the limit of 320 ps (P16,
+  `u_distribution/_3494_/Y`; P14: 318.7 ps). The threshold-voltage stage
+  swaps only drivers that are over the limit, with no margin; a margin
+  there was not tried.
+- The flow's SDC counts the port budgets from the register nearest the
+  mean clock arrival over both corners, and sign-off from the register
+  nearest each corner's own mean. The top's ECO therefore repairs hold at
+  the registers behind the data inputs with that register's lag added
+  (6242d01), measured on the base (4.3 ps at FF on P16). After the ECO
+  and the threshold-voltage stage the lag was 5.6 ps at FF, and no port
+  path is among the five worst hold paths at FF in sign-off (the fifth
+  reads +11.7 ps). The margin follows the base's lag, not the final one.
+- Every top ECO routes all signal nets again, because incremental
+  detailed routes stopped on DRT-1231. The detailed route of P16's first
+  ECO took 51 minutes on 12 threads and P15's 121 minutes on 6; P16's
+  second ECO took 76 minutes in all on 12. The ECO's setup repair stretches long wires, so the
   logic from `rst_n` and the stream handshake trunks are kept from the
   repairs, except nets that feed only registers (eb9f941, fe847cc), and
   the top's setup repair only sizes and swaps (7155c5f).
@@ -315,20 +314,19 @@ check by them.
   budget of the interface's port table, and the top's flow times it with
   multicycle targets inside that budget (2.27 ns from the port to a scan
   enable, 0.98 ns to `scan_out`, against 3.0 and 1.0 ns in the shift
-  mode). The tile meets it (T18 sign-off), and so does P16 after its
-  threshold-voltage stage: +1.712 ns into the scan enables and +0.150 ns
-  into `scan_out` at SS, +0.343 and +0.457 ns into `scan_out` at TT and FF
-  (partial sign-off, record P16).
-- P16's routed base misses setup at SS, -27.9 ps in the flow's final
-  report and -18.4 ps in the partial sign-off, from `m_out_tready` and
-  `rst_n` into the merge band's ungated registers (the FIFO pointers and
-  counts, `m_out_tvalid`), which clock about 35 ps before the mean
-  register clock. The top's ECO edit delays the clocks of the far head
-  gates, of entry gates whose enables fall short and of registers short of
-  the setup goal (fe847cc, b24330b, a435d3c). After P16's ECO those
-  misses are gone, but its full detailed route made the paths from tile
-  0's `out_valid` into the far entry gates at least 45 ps slower than on
-  the base, and 23 entry gates of words 10 to 15 and one control counter
-  miss, by up to 29.8 ps. From 8b6c39b the edit delays entry gates up to
-  a goal of 60 ps on the base; that ECO has not been run. A change of the
-  RTL or the placement that shortens these paths was not tried.
+  mode). The tile meets it (T18 sign-off), and so does P16: +1.709 ns
+  into the scan enables and +0.166 ns into `scan_out` at SS, +0.357 and
+  +0.468 ns into `scan_out` at TT and FF (P16 sign-off at 6242d01).
+- P16's routed base misses setup at SS by 27.9 ps in the flow's final
+  report. The paths come from `m_out_tready` and `rst_n` into the merge
+  band's ungated registers (the FIFO pointers and counts, `m_out_tvalid`),
+  which clock about 35 ps before the mean register clock. The top's ECO
+  edit delays the clocks of the far head gates, of the entry gates whose
+  enables read under 60 ps on the base, and of the registers short of the
+  setup goal (fe847cc, b24330b, a435d3c, 8b6c39b). The entry-gate goal
+  allows for the full detailed route, which made the paths from tile 0's
+  `out_valid` into the far entry gates 40 to 45 ps slower than on the
+  base in P15's and P16's first ECOs. After the second ECO (6242d01),
+  with 94 delay buffers, the top meets setup with +12.7 ps at SS. The tree
+  is left as it is, with these registers clocked early; a change of the
+  RTL or the placement that shortens the cross-die paths was not tried.
